@@ -1,0 +1,38 @@
+# Buckeye-DCE: build, checks and flow
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+include flow/flow.mk
+
+RTL = rtl/dce_pkg.sv $(filter-out rtl/dce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: vectors model-check select-proof function early check-floorplan ci clean
+
+# Bench vectors from the model
+vectors:
+	$(PYTHON) model/vectors.py --out tests/cases/vectors
+
+model-check:
+	$(PYTHON) model/check_model.py
+
+# Plain against closing select, cycle for cycle
+select-proof:
+	mkdir -p build/formal
+	sby -f -d build/formal/select_proof tb/formal/select_proof.sby
+
+# Sign-off groups that need only the sources
+function:
+	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+# Constraints and taps on the placed database
+early: $(FLOW_BUILD)/3_place.odb
+	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_place.odb
+
+ci: model-check select-proof function place check-floorplan early
+
+clean:
+	rm -rf build/*

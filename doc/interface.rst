@@ -1,0 +1,410 @@
+Buckeye-DCE interface
+=====================
+
+This document gives everything that can be seen at the ports of ``dce``:
+the signals, their timing, the registers and the outcome whenever two
+requests meet. The encoding itself (tokens, codes and the cycle schedule
+behind them) is in the specification, under *Encoder*. A testbench can be
+written from the two documents alone.
+
+Cycles are counted in core_clk. "Edge n" is the n-th rising edge of core_clk,
+and "cycle n" is the time between edge n-1 and edge n, so a register loaded
+at edge n holds its new value during cycle n+1. A transfer on a valid/ready
+interface happens at the edge at which both are sampled high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 
+     - Main clock, 1.111 ns (900 MHz).
+   * - ``cfg_clk``
+     - in
+     - 
+     - core_clk divided by two at the chip top, 2.222 ns. Its rising edges
+       coincide with every other rising edge of core_clk.
+   * - ``core_rst_n``
+     - in
+     - core_clk
+     - Synchronous reset of the core_clk domain, active low.
+   * - ``cfg_rst_n``
+     - in
+     - cfg_clk
+     - Synchronous reset of the cfg_clk domain, active low.
+   * - ``s_axis_tdata[63:0]``
+     - in
+     - core_clk
+     - Bits 31:0 hold four bytes of the new page (byte 0 in bits 7:0),
+       bits 63:32 the same four bytes of its prior version.
+   * - ``s_axis_tvalid``
+     - in
+     - core_clk
+     - Beat valid.
+   * - ``s_axis_tlast``
+     - in
+     - core_clk
+     - Last beat of a block.
+   * - ``s_axis_tready``
+     - out
+     - core_clk
+     - Beat accepted. Low in every cycle in which ``core_rst_n`` is low.
+   * - ``m_axis_tdata[63:0]``
+     - out
+     - core_clk
+     - Output stream, byte 0 of the beat in bits 7:0.
+   * - ``m_axis_tvalid``
+     - out
+     - core_clk
+     - Beat valid. There is no ready: the write buffer takes every beat.
+   * - ``m_axis_tlast``
+     - out
+     - core_clk
+     - Last beat of a block's output.
+   * - ``m_axis_tkeep[7:0]``
+     - out
+     - core_clk
+     - Valid bytes of the beat. All ones except on the last beat of a
+       compressed block, where bit i is set for the bytes below the length.
+   * - ``m_axis_tuser[15:0]``
+     - out
+     - core_clk
+     - Length and status, constant over a block's beats (see below).
+   * - ``s_axil_awaddr[11:0]``, ``s_axil_awvalid``, ``s_axil_awready``
+     - in, in, out
+     - cfg_clk
+     - AXI4-Lite write address. ``s_axil_awprot`` is not implemented.
+   * - ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``,
+       ``s_axil_wready``
+     - in, in, in, out
+     - cfg_clk
+     - Write data. Every write updates all 32 bits, so ``s_axil_wstrb`` is
+       read by nothing.
+   * - ``s_axil_bresp[1:0]``, ``s_axil_bvalid``, ``s_axil_bready``
+     - out, out, in
+     - cfg_clk
+     - Write response: OKAY (0) or SLVERR (2).
+   * - ``s_axil_araddr[11:0]``, ``s_axil_arvalid``, ``s_axil_arready``
+     - in, in, out
+     - cfg_clk
+     - Read address.
+   * - ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, ``s_axil_rvalid``,
+       ``s_axil_rready``
+     - out, out, out, in
+     - cfg_clk
+     - Read data and response.
+   * - ``scan_en``
+     - in
+     - both
+     - Scan shift enable. Also drives the test enable of every clock gate.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - both
+     - Scan chains 0 to 14 on core_clk, chain 15 on cfg_clk. In the RTL
+       ``scan_out`` is driven low and ``scan_in`` is unread; the flow
+       stitches the chains.
+
+``s_axil_wstrb`` stands in the port list for AXI4-Lite compliance and is
+unread, as are ``scan_in`` until the chains are stitched.
+
+Input stream
+------------
+
+A block is 1,024 beats, 4,096 bytes of new data and 4,096 bytes of its prior
+version. The encoder compresses the delta, the byte-wise XOR of the two. Byte
+position p of the block (0 to 4,095) is lane p mod 4 of beat p div 4.
+
+``s_axis_tready`` is high in cycle n when ``core_rst_n`` is high and, after
+edge n-1, one of the following holds:
+
+* a block is open (its first beat has been accepted and its last has not),
+* the input is discarding the tail of an over-length block,
+* the input is between blocks, the gap has passed, the hash sweep is done
+  and CTRL.ENABLE is 1.
+
+The first beat accepted while the input is between blocks opens a block.
+A block ends at the first of these beats:
+
+* a beat with ``s_axis_tlast`` high. If it is the 1,024th beat the block is
+  good. If it comes earlier the block is discarded and FRAMING_ERRORS counts
+  it.
+* the 1,024th beat with ``s_axis_tlast`` low. The block is discarded and
+  LENGTH_ERRORS counts it. Every later beat up to and including the next one
+  with ``s_axis_tlast`` high is accepted and dropped.
+
+After the edge that accepts a block's last beat, ``s_axis_tready`` is low
+for the next 12 cycles, the gap G. An over-length block has no gap after its
+1,024th beat, since the input goes on taking its tail, and the gap follows
+the dropped beat with ``s_axis_tlast`` instead. So with a source that is always valid, blocks start 1,036 cycles apart.
+A discarded block gives no output, and the next block uses the buffer slot
+it had. The counters increment at the edge after the one that accepted the
+offending beat.
+
+Clearing CTRL.ENABLE lets an open block finish and stops the next one from
+opening. A block opens at edge n only if ENABLE was 1 during cycle n.
+
+Output stream
+-------------
+
+Each good block gives one packet on ``m_axis``. Its first beat is presented
+in cycle n+18, where edge n accepted the block's last input beat, and is
+taken at edge n+18. The latency of 18 cycles is the same for every block.
+The other beats follow on consecutive cycles with ``m_axis_tvalid`` high;
+``m_axis_tlast`` marks the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``m_axis_tuser`` bits
+     - Meaning
+   * - 12:0
+     - Length of the packet in bytes, 1 to 4,096.
+   * - 13
+     - RAW: the packet is the block's new data (4,096 bytes, 512 beats).
+   * - 14
+     - OVERFLOW: RAW because the compressed stream passed 4,096 bytes.
+   * - 15
+     - Always 0.
+
+A compressed packet holds ceil(length/8) beats, and is a raw DEFLATE stream
+of one final block with fixed codes, except that the literal codes come
+from the literal table (see the specification, *Codes*). With the fixed
+DEFLATE literal codes loaded, any inflater decodes it to the block's delta.
+Byte b of the packet is beat b div 8, lane b mod 8. Bytes of the last beat
+at or above the length read as zero and their ``m_axis_tkeep`` bits are 0.
+
+The block goes out RAW when its compressed length passes 4,096 bytes
+(OVERFLOW) or is greater than THRESHOLD. The decision takes the THRESHOLD
+value held in the cycle that ends at edge n+16. A RAW packet reports a
+length of 4,096. Literal code bits above a table entry's length are not
+sent.
+
+A core reset stops a packet at once: ``m_axis_tvalid`` is low from the cycle
+after the edge that samples ``core_rst_n`` low. A beat presented in the
+cycle that ends at that edge is still taken, and the packet ends there
+without ``m_axis_tlast``.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each acts at every rising edge of
+its own clock at which it is sampled low, so the minimum lengths are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - Clears
+   * - ``core_rst_n``
+     - 1 core_clk cycle, low at one rising edge of core_clk
+     - Input, pipeline, buffers and output, counters, epoch, slot pointer.
+       Starts the hash sweep.
+   * - ``cfg_rst_n``
+     - 1 cfg_clk cycle, low at one rising edge of cfg_clk (2 core_clk
+       cycles)
+     - CTRL, THRESHOLD, TABLE_SEL, the AXI4-Lite state and the command
+       toggle.
+
+A pulse of ``cfg_rst_n`` that is not low at a rising edge of cfg_clk has no
+effect. The memories keep their contents through either reset. Only the
+hash banks are cleared, by the sweep.
+
+After core reset the hash sweep writes zero to the 128 buckets of all eight
+hash banks, one bucket a cycle, in cycles r+1 to r+128 where edge r is the
+last edge with ``core_rst_n`` low. ``s_axis_tready`` stays low until then, so
+the first beat can be accepted at edge r+129 at the earliest.
+
+A core reset alone ends the open block and the packet being sent, without
+output. The DMA then starts a new block; beats that it resends from the
+middle of the old block arrive as a block with an early ``s_axis_tlast`` and
+are discarded.
+
+A cfg reset alone clears ENABLE and THRESHOLD (to 4,096). The open block
+finishes and is sent, decided against the threshold held at edge n+16, and
+no new block opens until ENABLE is set again. An AXI4-Lite transaction in
+progress is abandoned without a response.
+
+No port accepts a transfer while the logic behind it is in reset:
+``s_axis_tready`` is gated by ``core_rst_n``, and ``s_axil_awready``,
+``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
+``s_axil_rvalid`` by ``cfg_rst_n``, in the same cycle.
+
+Registers
+---------
+
+The AXI4-Lite slave decodes byte addresses 11:2. Registers are 32 bits wide;
+bits not listed read as 0 and ignore writes. Addresses not listed read as 0
+and ignore writes, with an OKAY response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - Bit 0 ENABLE (reset 0). Bit 8 is reserved for the far-match
+       setting and reads as 0.
+   * - 0x004
+     - STATUS
+     - RO
+     - Bit 0 IDLE, bit 1 BUSY, bit 2 SWEEP.
+   * - 0x008
+     - THRESHOLD
+     - RW
+     - Bits 12:0, the largest compressed length sent as it is
+       (reset 0x1000).
+   * - 0x00C
+     - TABLE_SEL
+     - RW
+     - Bits 1:0, the literal table copy that table reads return (reset 0).
+   * - 0x010
+     - COMMAND
+     - WO
+     - Writing bit 0 as 1 clears all four counters. Reads as 0.
+   * - 0x020
+     - BLOCKS
+     - RO
+     - Good blocks sent.
+   * - 0x024
+     - RAW_BLOCKS
+     - RO
+     - Good blocks sent RAW.
+   * - 0x028
+     - FRAMING_ERRORS
+     - RO
+     - Blocks discarded for an early ``s_axis_tlast``.
+   * - 0x02C
+     - LENGTH_ERRORS
+     - RO
+     - Blocks discarded for a missing ``s_axis_tlast`` on beat 1,024.
+   * - 0x400 to 0x7FC
+     - LITERAL_TABLE
+     - RW
+     - Entry i at 0x400 + 4i. A write goes to all four copies, a read
+       returns copy TABLE_SEL. Only while IDLE, else SLVERR.
+
+Status
+~~~~~~
+
+BUSY is 1 while the core is in reset or sweeping the hash banks, while a
+block is open or an over-length tail is being dropped, in the 18 cycles
+after a block's last beat (good or discarded, and for an over-length block
+its 1,024th beat), and while a packet is being sent. SWEEP is 1
+during core reset and the sweep. IDLE is 1 when BUSY is 0 and ENABLE is 0.
+All three are formed from registers in cycle n, from their values after
+edge n-1, so SWEEP and BUSY rise in the cycle after the first edge that
+samples ``core_rst_n`` low.
+
+Counters
+~~~~~~~~
+
+The counters are 32 bits, live in the core_clk domain, wrap at 2^32 and are
+cleared by core reset. BLOCKS and RAW_BLOCKS increment at the edge that takes
+the packet's first beat, n+18. A read returns the value held in the cycle
+before the cfg_clk edge that executes the read, so the 32 bits of a read
+are always from one core_clk cycle. When the clear command and an event meet
+in the same core_clk cycle, the counter becomes 1, so no event is lost.
+
+Write transactions
+~~~~~~~~~~~~~~~~~~
+
+The slave takes one transaction at a time. ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` are each high while their holding
+register is empty, so the address and data of a write may arrive in either
+order or together. At each rising edge of cfg_clk:
+
+* A waiting write (address and data both held before the edge) starts if
+  no transaction is in progress, so a write whose address and data arrive at
+  edge n starts at the next cfg_clk edge. A waiting read starts only when no write is waiting, so a
+  write and a read that arrive together execute write first.
+* A register write takes effect at the edge that starts it, and
+  ``s_axil_bvalid`` rises in the next cfg_clk cycle. The holding registers
+  of every transaction empty at its start edge. A COMMAND write with bit 0
+  low is such a register write and makes no command.
+* A literal table write or the clear command is passed to the core_clk
+  domain as a command (below). ``s_axil_bvalid`` rises once the core has
+  answered, with SLVERR if the core refused a table access.
+* A register read samples the register at the edge that starts it, and
+  ``s_axil_rvalid`` rises in the next cfg_clk cycle. A table read waits for
+  the core's answer, with the entry as data, or 0 and SLVERR if refused.
+* The response stays valid until ``s_axil_bready`` or ``s_axil_rready`` is
+  sampled high. The next transaction can start at the edge after that.
+
+Commands to the core
+~~~~~~~~~~~~~~~~~~~~
+
+A command is carried by a toggle. The cfg side inverts CMD_TOGGLE at the edge
+that starts the command, and holds the kind (table write, table read,
+clear), entry and data until the answer. The core keeps a copy of the toggle,
+loaded at every core_clk edge, and a command pulse is high in a core_clk
+cycle when the toggle and its copy differ, neither domain is in reset
+(``core_rst_n`` high in that cycle, and the cfg_clk reset not sampled at the
+last cfg_clk edge). The pulse therefore lasts exactly one core_clk cycle,
+the one after the cfg_clk edge, and a reset of either domain alone never
+makes one.
+
+In the pulse cycle the core executes the command. A table access executes
+only if IDLE is 1 in that cycle and is refused otherwise. A table write
+writes the entry into all four copies at the pulse's closing edge. A table
+read reads copy TABLE_SEL at that edge and captures the entry at the next.
+In the cycle after the pulse the core loads ACK_TOGGLE with CMD_TOGGLE, and
+the refusal flag, at its closing edge. In any other cycle in which either
+domain is in reset, the core loads ACK_TOGGLE with CMD_TOGGLE and sets the
+refusal flag for a table access (a clear is never refused). A reset in the
+cycle right after the pulse therefore leaves the command's own outcome. A
+core reset that comes later, before the cfg side has sampled the answer,
+turns the answer into SLVERR even though the table write has been made, so
+software must treat SLVERR on a table write as "entry unknown" and write it
+again. The cfg side answers at the first cfg_clk edge at which
+it samples ACK_TOGGLE equal to CMD_TOGGLE. A table access therefore takes
+two cfg_clk cycles from its start to its answer, and is refused with SLVERR
+while the core is in reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Table access and encoding
+     - Access is refused with SLVERR unless IDLE, so the tables never change
+       while a block uses them.
+   * - Counter clear and an event in one core_clk cycle
+     - The counter becomes 1.
+   * - Counter read and an event at the same edge
+     - The read returns the value before the event.
+   * - Clear and events on either cfg_clk phase
+     - Each command acts once, in the core_clk cycle after the cfg_clk edge
+       that starts it; events are counted on core_clk whatever their phase.
+   * - Write and read arriving together
+     - The write executes first.
+   * - ENABLE cleared during a block
+     - The block finishes and is sent. No block opens while ENABLE is 0.
+   * - THRESHOLD written during a block
+     - The value held at edge n+16 decides.
+   * - Table access in the core_clk cycle after a core reset
+     - Refused, since SWEEP (and BUSY) is 1 for 128 more cycles.
+   * - ``core_rst_n`` alone
+     - Ends the open block and packet without output, sweeps the hash
+       banks, clears the counters. Configuration stays.
+   * - ``cfg_rst_n`` alone
+     - Clears the configuration; the open block finishes. No false command
+       is made, since the core's toggle copy follows the toggle while
+       either domain is in reset.

@@ -1,0 +1,474 @@
+Buckeye-DCE specification
+=========================
+
+Buckeye-DCE compresses the XOR delta between a new 4 KiB flash page and its
+prior version, one input beat of four bytes per core_clk cycle, at 900 MHz in
+ASAP7. It is an LZ-style matcher with DEFLATE codes. Four byte lanes look up
+hash tags, compare slots check and extend matches against the block's own
+history, and one select decision per cycle turns the four lanes into literals
+and matches. A packet leaves on the output 18 cycles after the block's last
+input beat, either compressed or, when that does not pay, as the raw new
+data. The controller carries four of these encoders, one per write path.
+
+The ports, registers and their timing are in the interface document. This
+document gives the encoder's rules exactly, because the testbench compares
+every output beat with a cycle-accurate model, and then the implementation:
+units, memories, floorplan, clocks, power and test.
+
+Encoder
+-------
+
+Terms
+~~~~~
+
+The delta byte at position p is D[p] = new[p] XOR prior[p]. Beat t holds
+positions 4t to 4t+3, lanes 0 to 3. The last beat of a block is T (1,023 for a
+good block, earlier for a block cut by an early ``s_axis_tlast``). The window
+of beat t is the eight bytes W[0..7] = D[4t .. 4t+7], where the bytes of beat
+t+1 read as 0 when t is the last beat.
+
+Each block gets an epoch, a 4-bit count that increments at the edge that
+accepts a block's first beat. The epoch is 0 after core reset, so the first
+block has epoch 1.
+
+Pipeline schedule
+~~~~~~~~~~~~~~~~~
+
+Beat t is accepted at edge a(t). It is released into the encoding pipeline
+at edge R(t), once the beat after it has arrived:
+
+* R(t) = a(t+1) + 1 if t is not the last beat,
+* R(T) = a(T) + 2 for the last beat.
+
+With a source that is always valid, R(t) = a(t) + 2 for every beat. If the
+source pauses in a block, beat t waits for beat t+1, and the pipeline carries
+a bubble. Every stage below is then at a fixed offset from R(t), and a bubble
+does nothing at any stage. The stages that interact with each other are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Stage
+     - Edge
+     - Work
+   * - input
+     - a(t) + 1
+     - History write of beat t, raw-data write of every fourth beat.
+   * - key
+     - R(t)
+     - Keys and hashes of the four lanes registered.
+   * - lookup
+     - R(t) + 1
+     - Hash bank arbitration; the bank samples the read address.
+   * - tag
+     - R(t) + 2
+     - Tag compare; one candidate per lane registered.
+   * - insert, start
+     - R(t) + 3
+     - Bucket write-back; candidates take free compare slots.
+   * - read
+     - R(t) + 4
+     - Slot read arbitration; the history banks sample the addresses.
+   * - crossbar
+     - R(t) + 5
+     - Read words returned to the slots.
+   * - compare
+     - R(t) + 6
+     - Match vectors registered.
+   * - select
+     - R(t) + 7
+     - Decision, carry and tokens registered; slots released.
+
+After select, encoding and packing take a fixed number of cycles, so that a
+good block's first output beat is taken at edge a(T) + 18 (interface,
+*Output stream*). Their internal stages are free as long as that holds.
+
+Hash
+~~~~
+
+Lane k of beat t forms the key at position p = 4t+k from the four bytes
+D[p .. p+3], byte D[p] in bits 7:0. Lanes 1 to 3 of the last beat form no
+key. With rotl for a 32-bit left rotation, the hash is
+
+* X = K xor rotl(K, 9) xor rotl(K, 22); bank = X[2:0], bucket = X[9:3],
+* Y = K xor rotl(K, 5) xor rotl(K, 13); tag = Y[31:16].
+
+A hash entry is 32 bits: position in 11:0, epoch in 15:12, tag in 31:16. A
+bucket is one 64-bit row of a hash bank: entry 0 (the newer) in bits 31:0,
+entry 1 in bits 63:32.
+
+Lookup arbitration at edge R(t)+1 runs in each bank separately:
+
+1. A lane whose bucket (bank and bucket number) was granted at edge R(t) or
+   R(t)-1 is dropped. Those buckets are still being written back, and a read
+   then would return stale data or meet the write.
+2. Of the remaining lanes that ask for the bank, the lowest lane is granted.
+   The others are dropped.
+
+A dropped lane neither looks up nor inserts. Its byte is still encoded.
+
+At edge R(t)+2 each granted lane checks both entries of its bucket. An entry
+qualifies when its epoch equals the block's, its tag equals the lane's and
+its position is below p. The lane's candidate is entry 0 if it qualifies,
+else entry 1 if it qualifies, else none. The candidate's distance is p minus
+the entry's position (1 to 4,095).
+
+At edge R(t)+3 each granted lane writes its bucket back as {entry 0 of the
+old bucket, new entry}, the new entry holding p, the epoch and the tag.
+
+Stale entries (an epoch wrapped after 16 blocks) qualify only when their
+position is already written in this block, so a false candidate costs a
+compare and never a wrong match.
+
+Compare slots
+~~~~~~~~~~~~~
+
+There are ``COMPARE_SLOTS`` slots (4 in this release). A slot is free or busy.
+At edge R(t)+3 the candidates of beat t take the free slots: the candidate of
+the lowest lane takes the free slot with the lowest index, and so on. A
+candidate that finds no free slot is dropped. Slots freed by select at the
+same edge are not yet free. A busy slot holds its start position p0, its
+distance d and its start beat t0 = p0 div 4.
+
+Every busy slot reads for every beat v that passes the read stage, from its
+start beat on, in step with the pipeline. For beat v the slot needs the
+source bytes at positions 4v - d to 4v + 7 - d. With base = (4v - d) mod
+4,096 and word index w = base div 8, it asks for history words w and
+(w+1) mod 512. History word w lies in bank w mod 8 at row w div 8.
+
+Read arbitration at edge R(v)+4, in each history bank:
+
+1. A request to the bank and row that the input stage writes at the same
+   edge is refused.
+2. The oldest busy slot, by start position, that still asks for the bank
+   sets the row. Every request for that row is granted, so equal reads
+   merge. Requests for other rows are refused.
+
+Rule 1 is applied first, so when the oldest request is refused by it, the
+next oldest sets the row. A slot's read is good when both of its words are
+granted. Age counts among all busy slots, so a slot that select is about to
+commit can still lose a read to an older slot that select has not yet
+released. Its match then ends at the last byte already compared.
+
+At edge R(v)+6 the slot registers its match vector m[0..7] for the window of
+beat v, with source byte S[j] = D[(base + j) mod 4,096]:
+
+  m[j] = good and W[j] = S[j] and 4v+j >= p0 and 4v+j - p0 < 258
+  and (j < 4 or v is not the last beat)
+
+The third term limits a match to 258 bytes, and the last term ends it with
+the block.
+
+Select
+~~~~~~
+
+Select decides beat u at edge R(u)+7 and keeps a carry from one decision to
+the next:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Carry
+     - Code
+     - Meaning for the next beat
+   * - NONE
+     - 0
+     - Every lane is free.
+   * - SPILL n, s
+     - 1
+     - The match in slot s ends at lane n-1 (n is 1 to 3). Its token goes
+       out first, and lanes n to 3 are free.
+   * - OPEN s
+     - 2
+     - The match in slot s covers all four lanes and may go on.
+   * - (reserved)
+     - 3
+     - Not used in revision A; kept for literals forced into the next beat.
+
+The carry is NONE after core reset. Select works through beat u as follows,
+where lead(x) counts the leading ones of a bit vector:
+
+1. Carry OPEN s: with r = 4 + lead(m_s[4..7]), the match ends at lane 3
+   (token now, r = 4), continues (carry OPEN s, r = 8), or ends at lane r-5 of
+   the next beat (carry SPILL r-4, s). A refused read gives r = 4, so the
+   match ends at the last byte already compared. There is no lane walk in
+   this beat, but step 4 still applies.
+2. Carry SPILL n, s: the token of slot s goes out, and the lane walk starts
+   at lane n. Carry NONE: the lane walk starts at lane 0.
+3. Lane walk, at lane k while k <= 3: a slot starts at lane k if it is busy
+   with p0 = 4u+k and m_s[k..k+3] are all ones. If one does, with r =
+   lead(m_s[k..7]) and last index e = k+r-1:
+
+   * e <= 3 (only k = 0, r = 4): its token goes out, and the walk goes on at
+     lane e+1;
+   * 4 <= e <= 6: carry SPILL e-3, s, and the walk ends;
+   * e = 7: carry OPEN s, and the walk ends.
+
+   If none does, lane k is a literal, and the walk goes on at lane k+1.
+4. Every busy slot whose start beat is u and that did not become the carry
+   or send a token is released, and so is the slot of a token that went out.
+   The carry is NONE if the walk passed lane 3.
+
+A match token goes out in the beat that holds its last byte. Its length is
+the last position minus p0 plus 1 (4 to 258) and its distance is d.
+
+Tokens of a beat take four code places. Place 0 holds a match token or the
+literal of lane 0, and places 1 to 3 the literals of lanes 1 to 3; a lane that
+a match covers leaves its place empty. Only place 0 can hold a match, because
+a match that starts and ends in one beat starts at lane 0. A beat therefore
+gives at most four codes.
+
+In the cycle after the last beat's tokens, the end-of-block code takes the
+packer.
+
+Codes
+~~~~~
+
+The packet is a raw DEFLATE stream. Bits are packed from bit 0 of byte 0
+onward. It begins with the three header bits 1, 1, 0 (final block, fixed
+codes) and ends with the end-of-block code, then zero bits to the byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Token
+     - Bits, in the order they are sent
+   * - literal b
+     - Entry b of the literal table: the code in bits 15:0 sent from bit 0
+       upward, its length (1 to 16) in bits 19:16 plus 1. Bits 31:20 are
+       stored and read back only.
+   * - match
+     - The DEFLATE fixed code of the length symbol (7 bits for 257 to 279,
+       8 bits for 280 to 285, most significant bit first), the length's
+       extra bits (least significant first), the 5-bit distance code (most
+       significant first) and the distance's extra bits.
+   * - end of block
+     - Symbol 256, seven zero bits.
+
+Loaded with DEFLATE's fixed literal codes (8 bits for 0 to 143, 9 bits for
+144 to 255) the stream is standard DEFLATE. Software may load other codes
+for literals as long as they stay prefix-free together with the fixed length
+and end-of-block codes.
+
+The length of a beat's codes is at most 28 + 3 x 16 = 76 bits.
+
+Packer and length
+~~~~~~~~~~~~~~~~~
+
+The packer appends each beat's codes to a bit buffer and writes 128-bit words
+into the block's compressed memory, word i holding stream bits 128i to
+128i+127. The compressed length is ceil(B/8) bytes, where B counts the header,
+every code and the end-of-block code. Words beyond the 256th are not written,
+and a length over 4,096 bytes is OVERFLOW.
+
+Buffers and output
+~~~~~~~~~~~~~~~~~~
+
+There are two buffer slots, each a raw memory and a compressed memory of 256
+words of 128 bits. A block fills the slot pointed to at its first beat. The
+pointer turns at the end of each good block, so a discarded block leaves it
+for the next. The raw memory's word i holds new-data bytes 16i to 16i+15,
+written as each fourth beat arrives.
+
+The decision at edge a(T)+16 sends the block RAW when it overflowed or its
+length is above THRESHOLD. From edge a(T)+18 the packet's beats go out on
+consecutive cycles, beat i holding bytes 8i to 8i+7 of the compressed stream
+or of the raw memory.
+
+A slot is read while its packet drains (at most 512 cycles) and written again
+only by the block after next, at least 1,036 cycles later, so the single
+ports never meet.
+
+Implementation
+--------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``dce_input``
+     - Handshake, block framing and gap, delta XOR, beat release, history
+       and raw-data writes, hash sweep.
+   * - ``dce_hash``
+     - Keys, hash, bank arbitration, tag compare, bucket write-back.
+   * - ``dce_history``
+     - Eight history banks and the read crossbar.
+   * - ``dce_compare_slot``
+     - One slot: allocation state, window alignment and the match vector.
+   * - ``dce_select``
+     - Decision and carry, in the closing form that evaluates every carry
+       class in parallel.
+   * - ``dce_encode``
+     - Literal tables (four copies) and the length, distance and
+       end-of-block codes.
+   * - ``dce_packer``
+     - Code concatenation, 128-bit word writes, length and overflow.
+   * - ``dce_buffer``
+     - Slot pointer, raw and compressed memories, decision.
+   * - ``dce_output``
+     - Output beats, ``m_axis_tkeep`` and ``m_axis_tuser``.
+   * - ``dce_regs``
+     - AXI4-Lite slave and configuration (cfg_clk); counters, command pulse
+       and table access (core_clk).
+   * - wrappers
+     - One per memory kind, and ``clock_gate`` for the ICG cell.
+
+The plain one-cycle select, written straight from the rules above, is kept
+in the testbench as ``dce_select_ref``. The closing form must give the same
+carry and tokens in every cycle; a formal proof of the two units and the
+testbench's exact-stream check hold them together.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Count
+     - Macro
+     - Size (um)
+     - Ports
+   * - hash banks
+     - 8
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 1R1W
+   * - history banks
+     - 8
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 1R1W, bit mask
+   * - literal tables
+     - 4
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - 1RW
+   * - raw data, two slots
+     - 2
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 1RW
+   * - compressed stream, two slots
+     - 2
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 1RW
+
+All signal pins are on the macros' west edge on M4, and every macro has only
+a typical Liberty view, so their timing carries a 10% derate and every figure
+that rests on it is an estimate. Our simulation models read X when a read
+meets a write to the same address at the same edge. The design never does
+that: the hash lookup drops such lanes and the slot read refuses such
+requests.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+cfg_clk is divided from core_clk at the chip top and arrives on its own port.
+The constraints create it as a clock generated from the core_clk port,
+divided by two, so that the crossings between the domains are timed as
+ordinary paths with one core_clk period. Nothing in the block is
+asynchronous, and there is no synchronizer.
+
+Timing alone does not make a crossing correct, because cfg_clk samples only
+every second core_clk edge. The counters therefore sit on core_clk and are
+read as stable values, and commands cross as a toggle that becomes a single
+core_clk pulse (interface, *Commands to the core*). The cfg_clk registers
+read by the core (ENABLE, THRESHOLD, TABLE_SEL, the command fields) change
+only at cfg_clk edges and are used directly.
+
+Clock gates are instances of ``clock_gate`` (ICGx1_ASAP7_75t_R) with
+``scan_en`` on the test enable. They gate the compare slots' state, the
+configuration registers and the counters.
+
+Floorplan
+~~~~~~~~~
+
+Data flows west to east in four bands, in the order of the pipeline. The
+hash lanes sit at the west edge beside the input pins, with the eight hash
+banks in rows along the north and south core edges. The compare slots and
+the crossbar come next, with the eight history banks in rows along the north
+and south edges. Select and encode follow, with the four literal tables. The
+packer, the slot memories and the output register end at the east edge.
+
+Macros sit flush with the core edge and alternate R0 and MY, so that pairs
+face a shared pin channel, and the middle band is left to logic. The 84 um
+slot memories cannot stack two high in a core of this height, so they stand
+in one row across the east band, with the output logic between them and the
+east pins. Every macro pin is on its west edge on M4, so each macro faces
+the logic that drives it.
+
+Pins follow the port table: ``s_axis_*`` and ``core_rst_n`` on the west edge,
+``m_axis_*`` on the east edge, and ``s_axil_*``, ``cfg_rst_n``, the clocks
+and scan on the north edge with the clocks in the middle. The outline is a
+rectangle about twice as wide as it is high, at 50% utilization.
+
+The core is sized from the placed area, not the synthesized one, because
+scan, the clock trees, repair and the hold buffers on the macros' 3,000 or so
+inputs add 8 to 24% to the cell area (about five delay cells on each macro
+input at the fast corner, where the typical-only macro views ask for 50 ps of
+hold). The sizes derived from the first synthesis are in *Size and area*
+below.
+
+Routing uses M2 to M7. M8 and M9 belong to the chip's grid.
+
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built from the north, where the clock pins are. The SRAM clock
+pins are taken off the macro tree and hung on the register tree after it is
+built, at a point that clocks each macro a little ahead of the flops that
+launch into it where setup allows, so that macro inputs need fewer hold
+buffers. cfg_clk's tree is matched to core_clk's latency at the registers
+that cross between the two, since those paths are timed with one core_clk
+period.
+
+Power
+~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps over the whole core and
+across the macros (whose supply pins are on M4), and M7 straps that are the
+block's supply pins. For the static drop the macros are taken at 2.5 mW each
+(64x64, 128x64, 256x32) and 4 mW each (256x128), 66 mW together, with the
+logic's own power from the workload on top. The drop limit is 3% of the
+supply on each rail, measured from the M7 pins.
+
+Test
+~~~~
+
+Every flop is a scan flop. Synthesis maps flops to DFFHQNx1, and the flow
+swaps them to SDFHx1 and stitches 16 chains by location: chains 0 to 14 on
+core_clk and chain 15 on cfg_clk, so no chain mixes clocks. The scan ports
+stand in the RTL (``scan_out`` driven low) and the flow rewires them. Clock
+gates take ``scan_en`` on their test enable, so every flop shifts. Shift runs
+at 100 MHz on both clock ports, in phase.
+
+Vt mix
+~~~~~~
+
+Synthesis uses RVT and LVT, and SLVT only where timing repair needs it, at
+most 25% of cells, for the die's leakage budget.
+
+ECO provision
+~~~~~~~~~~~~~
+
+Bit 8 of CTRL is reserved for the far-match setting of revision B, which
+turns a 4-byte match farther than 256 bytes into four literals. It reads as
+zero in revision A. Two things in revision A make that change small. Select
+already knows at a match's start whether it is exactly four bytes long,
+because every slot compares eight bytes (the beat and the next), and carry
+code 3 is kept free for literals forced into the next beat.
+
+Spare gates (NAND, NOR, inverters, multiplexers; inputs tied, dont_touch) are
+placed in clusters around select after global placement. Spare SDFHx1 flops
+are left without dont_touch, since that stops the tree builder, and some
+stand beside ``dce_regs`` on a cfg_clk leaf, where the new control bit lives.
