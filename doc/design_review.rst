@@ -43,15 +43,17 @@ the test or run that covers it. Test names are runs of the project testbench
      - high
      - Table access only while IDLE, SLVERR otherwise. Clearing ENABLE lets
        the open block finish.
-     - ``tables`` (access in every cycle of a block's tail), ``resets``
-       (access right after a cfg reset).
+     - ``tables`` (access through every cycle of a block's tail, ENABLE
+       cleared mid-block), ``resets`` (access in the first cycle after a cfg
+       reset).
    * - DR4
      - Counters on cfg_clk see only every second core event, and a one-cycle
        cfg strobe acts twice on core_clk. STA passes both.
      - high
      - Counters on core_clk, read as stable values. Commands cross as a
        toggle that makes one core_clk pulse.
-     - ``counters`` (events and clears on both cfg_clk phases).
+     - ``counters`` (events on both cfg_clk phases, a clear meeting an
+       event).
    * - DR5
      - A block ending in literals, or a match ending at lane 3 found only in
        the next beat, needs five or six codes in a four-code packer, so
@@ -59,14 +61,16 @@ the test or run that covers it. Test names are runs of the project testbench
      - medium
      - Slots compare the next beat too, so a match token goes out in the
        beat of its last byte. The end-of-block code takes the gap cycle.
-     - ``matches`` (ends at lane 3), every run's fixed-latency check.
+     - ``matches`` (every start and end lane), the fixed-latency check in
+       every run.
    * - DR6
      - A slot that loses a read is freed, restarted at distance 7, and then
        committed for its first candidate at distance 100.
      - medium
      - A refused read reports a mismatch for that beat. Only select releases
        a slot. The oldest busy slot sets the bank row; equal reads merge.
-     - ``matches`` (crossbar conflict against a committed match).
+     - ``conflicts`` (crossbar conflicts against a committed match, slot
+       pressure).
    * - DR7
      - About 3,000 macro inputs need two to five hold cells each at the fast
        corner, so a core sized from synthesized area ends at 52 to 55%.
@@ -104,7 +108,8 @@ the test or run that covers it. Test names are runs of the project testbench
      - The core's copy follows the toggle at every edge and the pulse is
        suppressed while either reset is active. Table access during core
        reset is refused.
-     - ``resets`` (each reset alone after odd and even command counts).
+     - ``reset_commands`` (cfg reset at each cfg_clk edge of a command,
+       core reset at each cycle of one), ``resets``.
    * - DR12
      - Revision B cannot tell a 4-byte match from a longer one in time, and
        needs up to seven codes a beat.
@@ -119,7 +124,8 @@ the test or run that covers it. Test names are runs of the project testbench
      - A block with an early tlast is discarded and its slot reused. A
        missing tlast discards the block and drops input through the next
        tlast. Both are counted.
-     - ``framing``, ``resets`` (core reset mid-block, DMA resumes).
+     - ``framing`` (early tlast at beats 0, 1, 4 and 1,022, missing tlast
+       with dropped tails), ``resets`` (core reset mid-block).
    * - DR14
      - In an unchanged page lane 0 reads and writes the same hash bucket at
        one edge, which the 1R1W macro does not define.
@@ -127,5 +133,5 @@ the test or run that covers it. Test names are runs of the project testbench
      - A lookup whose bucket was granted in either of the two previous cycles
        is dropped. The macro models read X on a same-address read during
        write.
-     - ``workload`` and ``matches`` (zero pages), with the X-reading
+     - ``conflicts`` (all-zero page) and ``workload``, with the X-reading
        models.

@@ -961,6 +961,11 @@ def run_tables(h):
     h.write(0x00B, 0x0456)
     h.read(0x00A)
     h.read(0x00B)
+
+    # writes elsewhere leave TABLE_SEL alone
+    h.write(THRESHOLD, 0x0001)
+    h.write(CTRL, 0x0000)
+    h.read(TABLE_SEL)
     yield from h.drain_master()
 
     # address and data apart

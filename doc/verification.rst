@@ -1,0 +1,110 @@
+Verification
+============
+
+The encoder's output depends on every arbitration rule, so we check it bit
+for bit and cycle for cycle against a model, and separately check that every
+packet decodes back to its block.
+
+Model
+-----
+
+``model/dce_model.py`` is a cycle-accurate model of the whole block, written
+from the specification and the interface document before the RTL. It steps
+one core_clk cycle at a time and gives every output port, or "unknown" until
+both resets have acted. ``model/deflate.py`` holds the codes and a decoder.
+``make model-check`` drives a few blocks through the model and decodes every
+compressed packet with both our decoder and zlib's inflater, with DEFLATE's
+fixed literal codes loaded.
+
+Testbench
+---------
+
+``tests/cases/scenarios.py`` describes each run at the cycle level: a DMA
+source that can pause, an AXI4-Lite master and the reset drivers. ``make
+vectors`` runs them through the model and writes the input and expected
+output of every cycle to ``tests/cases/vectors``. The testbench
+(``tb/dce_tb.sv``) replays a run on the design and compares every output in
+every cycle. On top of that it has checks of its own taken from the
+documents: its own decoder for every compressed packet against the delta it
+saw on the input, RAW packets against the new data, a latency of exactly 18
+cycles, no packet for a discarded block, reset gating of the handshakes and
+the AXI4-Lite valid/ready rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Run
+     - Cycles
+     - Content
+   * - ``workload``
+     - 24,226
+     - 20 back-to-back blocks of mixed data (sparse deltas, text, zero
+       pages, incompressible), epoch wrap. Prints both figures and gives the
+       activity for power.
+   * - ``incompressible``
+     - 16,254
+     - RAW by overflow, compressed lengths of exactly 4,096 to 4,098 bytes,
+       THRESHOLD at the length and one below, written on both sides of the
+       deciding edge, and 0.
+   * - ``first_writes``
+     - 8,858
+     - Prior version all zero (text, records, logs, zero and half-random
+       pages).
+   * - ``tables``
+     - 15,034
+     - Table reads of all four copies, registers, unmapped addresses, write
+       and read together, ENABLE cleared mid-block, table accesses through
+       every cycle of a block's tail, a second prefix-free literal table.
+   * - ``framing``
+     - 8,946
+     - Early tlast at beats 0, 1, 4 and 1,022, missing tlast with 1-beat and
+       40-beat tails, good blocks after each.
+   * - ``gaps``
+     - 9,562
+     - Source pauses of 1 to 5 cycles, every other beat, around the first
+       and last beats, 150 cycles mid-block.
+   * - ``resets``
+     - 13,986
+     - Core reset alone mid-block, before a packet, during a RAW packet and
+       during the sweep; cfg reset alone mid-block; both together; a cfg
+       reset pulse between cfg_clk edges; an access in the first cycle
+       after each reset.
+   * - ``reset_commands``
+     - 5,938
+     - cfg reset at each cfg_clk edge of a table write, table read and
+       clear, core reset at each cycle of a table write and a clear, both
+       together, each at its minimum length.
+   * - ``counters``
+     - 8,926
+     - Events on both cfg_clk phases for all four counters, clears meeting
+       events, reads at event edges.
+   * - ``matches``
+     - 11,752
+     - DR2 chain of back-to-back blocks, 258-byte matches, matches to the
+       block end, every start and end lane, every length and distance code,
+       4-byte matches farther than 256 bytes.
+   * - ``conflicts``
+     - 8,450
+     - All-zero page (hash bucket busy every beat), crossbar conflicts
+       against a committed match, short distances, slot pressure.
+
+Every run starts from an unknown state and applies both resets at their
+minimum length before any output is compared.
+
+Select
+------
+
+``tb/dce_select_ref.sv`` is the plain select, written straight from the
+rules as one lane walk. ``make select-proof`` proves with SymbiYosys (abc
+pdr, unbounded) that the closing form in ``rtl/dce_select.sv`` gives the same
+tokens, releases and carry in every cycle after reset, for every input and
+for 3, 4, 5 and 6 slots. The testbench's exact-stream check compares the
+whole design on top of that.
+
+Mutants and coverage
+--------------------
+
+The sign-off command draws mutants over the RTL and checks that the runs
+catch them, and measures line and branch coverage over all runs. Both run in
+CI (``make function``). Their latest figures are in the README.
