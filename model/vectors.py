@@ -1,6 +1,7 @@
 # Cycle vectors for the testbench, one file per scenario run
 
 import argparse
+import re
 import importlib.util
 import os
 import sys
@@ -87,8 +88,17 @@ def trace_line(entry):
             f"lits {literals} slots {slots} m {vectors}")
 
 
-def run_scenario(name, factory, out_dir, trace):
-    model = DceModel(trace=trace)
+def rtl_compare_slots():
+    # The vectors follow the slot count of the top's RTL, since select's choices depend on it.
+    text = open(os.path.join(ROOT, 'rtl', 'dce.sv')).read()
+    found = re.search(r'parameter\s+int\s+COMPARE_SLOTS\s*=\s*(\d+)', text)
+    if not found:
+        raise SystemExit("vectors: no COMPARE_SLOTS parameter in rtl/dce.sv")
+    return int(found.group(1))
+
+
+def run_scenario(name, factory, out_dir, trace, compare_slots):
+    model = DceModel(compare_slots=compare_slots, trace=trace)
     scenario = factory()
     lines = [HEADER, f"# run {name}"]
     previous = None
@@ -130,10 +140,11 @@ def main():
     if unknown:
         parser.error(f"unknown run(s): {' '.join(unknown)}")
     os.makedirs(args.out, exist_ok=True)
+    slots = rtl_compare_slots()
 
     for name in names:
         started = time.time()
-        model = run_scenario(name, runs[name], args.out, args.trace)
+        model = run_scenario(name, runs[name], args.out, args.trace, slots)
         elapsed = time.time() - started
         note = f", model state unknown from {model.poison_reason}" if model.poison_reason else ''
         print(f"{name}: {model.cycle} cycles, {elapsed:.1f} s{note}")

@@ -1,6 +1,6 @@
 // Buckeye-DCE delta-compression page encoder, top level
 module dce #(
-  parameter int COMPARE_SLOTS = 4
+  parameter int COMPARE_SLOTS = 6
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,
