@@ -32,6 +32,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 1000
 
 # Yosys would map every flop to DFFHQx4, which has no scan twin, and the platform's config.mk
 # assigns DONT_USE_CELLS after this file. flow.mk therefore passes this list on make's command line.
-export DCE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# SLVT is kept out of synthesis so that only timing repair, which sees placement, spends the
+# leakage budget (at most 25% of cells).
+export DCE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 
 export NUM_CORES = 8
