@@ -10,7 +10,7 @@ include flow/flow.mk
 
 RTL = rtl/dce_pkg.sv $(filter-out rtl/dce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: vectors model-check select-proof function early check-floorplan ci clean
+.PHONY: vectors model-check select-proof function early ci picture clean
 
 # Bench vectors from the model
 vectors:
@@ -26,13 +26,21 @@ select-proof:
 
 # Sign-off groups that need only the sources
 function:
-	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the placed database
 early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_place.odb
 
 ci: model-check select-proof function place check-floorplan early
+
+# Layout picture for the README (needs xvfb-run and ImageMagick, from Debian's xvfb and imagemagick).
+# The view is drawn large enough to show standard cells, then scaled down.
+picture: $(FLOW_BUILD)/3_place.odb
+	mkdir -p doc/images
+	PICTURE_DB=$(FLOW_BUILD)/3_place.odb PICTURE_PNG=$(FLOW_BUILD)/picture.png FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
+	  xvfb-run -a openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl
+	convert $(FLOW_BUILD)/picture.png -resize 640x -colors 32 doc/images/dce_place.png
 
 clean:
 	rm -rf build/*
