@@ -416,10 +416,45 @@ The core is sized from the placed area, not the synthesized one, because
 scan, the clock trees, repair and the hold buffers on the macros' 3,000 or so
 inputs add 8 to 24% to the cell area (about five delay cells on each macro
 input at the fast corner, where the typical-only macro views ask for 50 ps of
-hold). The sizes derived from the first synthesis are in *Size and area*
-below.
+hold). The sizes are derived in *Size and area* below.
 
 Routing uses M2 to M7. M8 and M9 belong to the chip's grid.
+
+Size and area
+~~~~~~~~~~~~~
+
+The slot count was set after the first synthesis, at 4 slots, gave 29,646
+cells. Six slots, the largest count the plan accepts, give 36,011 cells
+(24 macros included), and each slot with its share of the crossbar costs
+about 2,700 cells, so six is the count nearest the planned 50,000 once hold
+cells are added. The core is sized from that synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (um2)
+   * - standard cells after synthesis
+     - 4,206
+   * - scan flops, 3,971 x 0.073 (SDFHx1 over DFFHQNx1)
+     - 290
+   * - clock tree and timing repair, 20%
+     - 841
+   * - hold buffers, about 2,500 macro inputs x 3 x 0.073
+     - 550
+   * - taps and end caps
+     - 191
+   * - macros
+     - 11,142
+   * - total
+     - 17,220
+
+At 50% that asks for 34,440 um2. The core is 263.52 x 131.76 um (34,722
+um2), with a 2.16 um margin to the die on every side; both sides are whole
+multiples of 2.16 um, so they fall on the row and M4 track grids. The
+macros take 32% of the core. The hash and history rows are 33.6 and 28.0 um
+high, which leaves a middle band of 65 um between the hash rows and 76 um
+between the history rows for the lane and slot logic.
 
 Clock trees
 ~~~~~~~~~~~

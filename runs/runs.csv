@@ -1,0 +1,7 @@
+run,date,commit,stage,compare_slots,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_wns_ps,overflow,drc,record
+synth-4slots,2026-12-24,f496738,synthesis,4,29646,3458,,,,,,,slot-count.rst
+place-4slots-first,2026-12-24,9403c31,placement,4,29972,4029,45.7,-15.1,-15.1,-5.7,,,port-gates.rst
+place-4slots,2026-12-24,f496738,placement,4,29680,4009,45.7,2.4,0.0,-7.1,,,slot-count.rst
+synth-6slots,2026-12-24,f677b1c,synthesis,6,36011,4206,,,,,,,slot-count.rst
+place-6slots,2026-12-24,a8cdd0b,placement,6,35080,4725,47.8,9.6,0.0,-7.6,,,slvt-core.rst
+place-6slots-rvt,2026-12-24,c5ad09d,placement,6,35280,4747,46.3,3.4,0.0,-7.6,,,slvt-core.rst
