@@ -89,6 +89,13 @@ the AXI4-Lite valid/ready rules.
      - All-zero page (hash bucket busy every beat), crossbar conflicts
        against a committed match, short distances, slot pressure.
 
+The macro models of the two register files stop the run with an error when
+a read meets a write to the same row at the same edge, which the macros do
+not define. Both rules that avoid it are exercised: with the hash lookup's
+bucket-busy rule removed, ``counters``, ``matches``, ``conflicts`` and others
+fail on the hash banks, and with the history read refusal removed, ``gaps``
+fails on the history banks (each tried once in a scratch copy).
+
 Every run starts from an unknown state and applies both resets at their
 minimum length before any output is compared.
 

@@ -25,6 +25,8 @@ module fakeregfile_128x64 (
     if (ren_in) begin
       if (wen_in && wclk && waddr_in == raddr_in) begin
         rdata_out <= 'x;
+        // The macro does not define this read, and the design is built never to make one.
+        $error("%m: read of row %0d meets a write at the same edge", raddr_in);
       end else begin
         rdata_out <= memory[raddr_in];
       end
