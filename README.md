@@ -40,7 +40,7 @@ Closed:
 * constraints for the func and shift modes (`constraints/`)
 * flow through detailed placement with scan swap, 16 chains, spares and power grid (`flow/`)
 
-Open (each is listed in `tb/pending` or `signoff/pending`):
+Open (each is listed in `signoff/pending`):
 
 * clock trees, routing, fill and GDS, and with them every layout, timing and
   deck check of the sign-off
