@@ -32,7 +32,11 @@ function:
 early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_place.odb
 
-ci: model-check select-proof function place check-floorplan early
+CI_STEPS = model-check select-proof function place check-floorplan early
+
+# Each step stops make on a failure, so reaching the summary means all passed.
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Layout picture for the README (needs xvfb-run and ImageMagick, from Debian's xvfb and imagemagick).
 # The view is drawn large enough to show standard cells, then scaled down.
