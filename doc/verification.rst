@@ -115,3 +115,15 @@ Mutants and coverage
 The sign-off command draws mutants over the RTL and checks that the runs
 catch them, and measures line and branch coverage over all runs. Both run in
 CI (``make function``). Their latest figures are in the README.
+
+Two mutants survived the first draws. One loaded TABLE_SEL on a write to
+any register, which the tables run missed because it never read TABLE_SEL
+back after writing elsewhere; the run now does, and catches it. The other
+(``rst_n`` stuck at 1 on ``xb_ask`` of slot 0) changes nothing that an
+output can see, as far as we can tell by reading the RTL: ``xb_ask`` only
+enables the clock of the slot's word registers, and those words reach a
+match vector only through ``cmp_good``, which is reset and is set only by a
+granted read, which in turn loads the words. The tool's prover did not
+settle it within its time, so it stays a listed survivor rather than a
+proved equivalent. The only branch not covered is the else arm at
+``rtl/dce_encode.sv`` line 194.

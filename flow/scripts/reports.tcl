@@ -1,14 +1,15 @@
-# Reports of the placed design
+# Reports of a stage, by default the placed design
 
 set reports $build/reports
-set summary [open $reports/3_place_summary.txt w]
+set stage [expr {[info exists report_stage] ? $report_stage : "3_place"}]
+set summary [open $reports/${stage}_summary.txt w]
 
 # timing
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
-  -fields {slew capacitance fanout input_pin} -digits 1 > $reports/3_place_setup.rpt
+  -fields {slew capacitance fanout input_pin} -digits 1 > $reports/${stage}_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
-  -fields {slew capacitance fanout input_pin} -digits 1 > $reports/3_place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+  -fields {slew capacitance fanout input_pin} -digits 1 > $reports/${stage}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 proc ps {seconds} {
   return [format %.1f [sta::time_sta_ui $seconds]]
 }
@@ -61,6 +62,10 @@ foreach inst [$block getInsts] {
     set kind other_flop
   } elseif {[string match ICG* $name]} {
     set kind clock_gate
+  } elseif {[string match hold* [$inst getName]]} {
+    set kind hold_buffer
+  } elseif {[regexp {^(BUF|HB)} $name] && [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"} {
+    set kind clock_buffer
   } elseif {[regexp {^(BUF|HB)} $name]} {
     set kind buffer
   } elseif {[string match INV* $name]} {
@@ -98,5 +103,5 @@ foreach inst [$block getInsts] {
 }
 puts $summary "vt [join [lmap {vt count} $vts {format "%s %d" $vt $count}] { }]"
 close $summary
-puts [read [open $reports/3_place_summary.txt]]
+puts [read [open $reports/${stage}_summary.txt]]
 report_design_area
