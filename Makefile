@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
+include signoff/scripts/checks.mk
 
 RTL = rtl/dce_pkg.sv $(filter-out rtl/dce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
