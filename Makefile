@@ -11,7 +11,7 @@ include signoff/scripts/checks.mk
 
 RTL = rtl/dce_pkg.sv $(filter-out rtl/dce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: vectors model-check select-proof function early ci picture clean
+.PHONY: vectors model-check select-proof function early ci signoff picture clean
 
 # Bench vectors from the model
 vectors:
@@ -38,6 +38,15 @@ CI_STEPS = model-check select-proof function place check-floorplan early
 # Each step stops make on a failure, so reaching the summary means all passed.
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# Whole sign-off from the committed files: every stage, the sign-off command, then our own checks.
+# Both always run, and make fails if either does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: final netlist
+	status=0; \
+	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Layout picture for the README (needs xvfb-run and ImageMagick, from Debian's xvfb and imagemagick).
 # The view is drawn large enough to show standard cells, then scaled down.

@@ -71,3 +71,61 @@ place: $(FLOW_BUILD)/3_place.odb
 check-floorplan:
 	FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -no_splash -threads 1 -exit -python \
 	  $(FLOW_SCRIPTS)/check_floorplan.py $(FLOW_BUILD)/3_place.odb flow/config.mk
+
+# clock trees and timing repair
+$(FLOW_BUILD)/stamps/cts: $(FLOW_COMMON) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_hookup.tcl \
+    $(FLOW_SCRIPTS)/reports.tcl
+	$(flow_digest)
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/stamps/cts
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/4_cts.log $(FLOW_SCRIPTS)/cts.tcl
+
+# routing
+$(FLOW_BUILD)/stamps/global_route: $(FLOW_COMMON) $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/pdn.tcl \
+    $(FLOW_SCRIPTS)/reports.tcl
+	$(flow_digest)
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/stamps/global_route
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_1_grt.log $(FLOW_SCRIPTS)/global_route.tcl
+
+$(FLOW_BUILD)/stamps/route: $(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_route.tcl
+	$(flow_digest)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/stamps/route
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_route.log $(FLOW_SCRIPTS)/detail_route.tcl
+
+# fill, final database and GDS
+$(FLOW_BUILD)/stamps/final: $(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/reports.tcl
+	$(flow_digest)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/stamps/final
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log $(FLOW_SCRIPTS)/final.tcl
+
+# The technology file for KLayout names the LEFs relative to the DEF's folder, so it is written
+# there. The fake SRAMs have no layout and stay empty cells.
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x128,$(FLOW_PLATFORM)/lef/$(macro).lef)
+FLOW_GDS = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dce -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(FLOW_GDS)" -rd seal_file= -rd out_file=$(@:.gds=_partial.gds) -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/6_gds.log; exit 1; }
+	mv $(@:.gds=_partial.gds) $@
+
+# netlist of the final database for simulation, without taps and fill
+$(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) openroad -no_init -no_splash -threads 1 -exit \
+	  -log $(FLOW_BUILD)/logs/6_final_netlist.log $(FLOW_SCRIPTS)/final_netlist.tcl
+
+.PHONY: cts global-route route final netlist
+cts: $(FLOW_BUILD)/4_cts.odb
+global-route: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+netlist: $(FLOW_BUILD)/6_final.v

@@ -118,7 +118,7 @@ while {$pruned} {
 # one buffer for each reset's other loads
 dict for {source gates} $direct {
   set port [lindex [$source getBTerms] 0]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] [$port getName]_far]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] [$port getName]_far_buffer]
   set far [odb::dbNet_create $block [$port getName]_far]
   foreach iterm [$source getITerms] {
     if {[$iterm isInputSignal] && $iterm ni $gates} {

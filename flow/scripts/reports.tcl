@@ -64,7 +64,8 @@ foreach inst [$block getInsts] {
     set kind clock_gate
   } elseif {[string match hold* [$inst getName]]} {
     set kind hold_buffer
-  } elseif {[regexp {^(BUF|HB)} $name] && [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"} {
+  } elseif {[regexp {^(BUF|HB)} $name] && [[$inst findITerm Y] getNet] ne "NULL"
+      && [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"} {
     set kind clock_buffer
   } elseif {[regexp {^(BUF|HB)} $name]} {
     set kind buffer
@@ -72,6 +73,8 @@ foreach inst [$block getInsts] {
     set kind inverter
   } elseif {[string match TIE* $name]} {
     set kind tie
+  } elseif {[regexp {^(FILLER|DECAP)} $name]} {
+    set kind fill
   } else {
     set kind logic
   }
@@ -82,12 +85,12 @@ foreach inst [$block getInsts] {
 set cells 0
 set cell_area 0.0
 foreach kind [dict keys $counts] {
-  if {$kind ne "macro" && $kind ne "tap"} {
+  if {$kind ni {macro tap fill}} {
     incr cells [dict get $counts $kind]
     set cell_area [expr {$cell_area + [dict get $areas $kind]}]
   }
 }
-set total_area [tcl::mathop::+ {*}[dict values $areas]]
+set total_area [expr {$cell_area + [dict get $areas macro] + [dict get $areas tap]}]
 puts $summary [format "core_um2 %.0f cells %d cell_um2 %.0f macro_um2 %.0f utilization_pct %.1f" \
   $core_area $cells $cell_area [dict get $areas macro] [expr {100 * $total_area / $core_area}]]
 foreach kind [lsort [dict keys $counts]] {

@@ -69,16 +69,34 @@ proc stitch {chain insts} {
     set net [[$inst findITerm QN] getNet]
   }
 
-  # The RTL ties scan_out low, and that tie cell goes once the port leaves it.
+  # The RTL ties scan_out low. Once the port leaves that net, the net and the tie and buffers that
+  # drove only it go, since a netlist would otherwise write the port's name for a second driver.
   set old [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
-  if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
-    set tie [[lindex [$old getITerms] 0] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $old
+  remove_dead_net $old
+}
+
+proc remove_dead_net {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        return
+      }
     }
+    set input "NULL"
+    if {$driver ne ""} {
+      set pin [$driver findITerm A]
+      if {$pin ne "NULL"} {
+        set input [$pin getNet]
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $input
   }
 }
 
