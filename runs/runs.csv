@@ -5,3 +5,5 @@ place-4slots,2026-12-24,f496738,placement,4,29680,4009,45.7,2.4,0.0,-7.1,,,slot-
 synth-6slots,2026-12-24,f677b1c,synthesis,6,36011,4206,,,,,,,slot-count.rst
 place-6slots,2026-12-24,a8cdd0b,placement,6,35080,4725,47.8,9.6,0.0,-7.6,,,slvt-core.rst
 place-6slots-rvt,2026-12-24,c5ad09d,placement,6,35280,4747,46.3,3.4,0.0,-7.6,,,slvt-core.rst
+route-1,2026-12-24,a781935,GDS,6,37636,5051,47.2,5,0,1,0,0,first-full-pass.rst
+route-2,2026-12-24,9e0c458,GDS,6,38624,5151,47.5,-8.1,-16.6,1.1,0,0,first-full-pass.rst

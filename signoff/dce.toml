@@ -40,3 +40,13 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains afte
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[15]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "tuser bit 15 is reserved as 0, and the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response never rises"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb"]
+reason = "registers are 32 bits wide and decoded on address bits 11:2, and every write updates all 32 bits, so the byte offset and the strobes are unread"
