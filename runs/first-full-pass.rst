@@ -66,3 +66,8 @@ data whose next state differs from the RTL while equiv, gatesim and every
 bench run on the final netlist pass, which we have not yet explained. The
 constant outputs and unread inputs that the structure check listed are now
 named under ``[[allow]]`` with their reasons.
+
+With those entries and the pending list of the three misses, the next whole
+run on the same database (``full3``, 1b12846) ends ``SIGNOFF OPEN``: 26
+checks pass, rtl, slack and electrical are open, and record matches
+``runs/signoff.csv``.
