@@ -151,7 +151,6 @@ module dce #(
   logic         tok_last;
   logic         tok_good;
   logic         tok_slot;
-  logic [9:0]   tok_beat;
   logic [31:0]  tok_bytes;
   logic [1:0]   tok_kind0;
   logic [8:0]   tok_length;
@@ -297,7 +296,6 @@ module dce #(
     .tok_last      (tok_last),
     .tok_good      (tok_good),
     .tok_slot      (tok_slot),
-    .tok_beat      (tok_beat),
     .tok_bytes     (tok_bytes),
     .tok_kind0     (tok_kind0),
     .tok_length    (tok_length),

@@ -76,8 +76,8 @@ module dce_hash (
   logic [Lanes-1:0] lookup_won;
   logic [2:0]       lookup_lane_bank [Lanes];
   logic [Banks-1:0] lookup_grant;
-  logic [1:0]       lookup_lane [Banks];
-  logic [6:0]       lookup_bucket [Banks];
+  logic [Banks-1:0][1:0]  lookup_lane;
+  logic [Banks-1:0][6:0]  lookup_bucket;
 
   logic [15:0]      lookup_tag [Lanes];
   logic [63:0]      bank_rdata [Banks];
@@ -85,10 +85,10 @@ module dce_hash (
   logic [11:0]      bank_dist [Banks];
 
   logic [Banks-1:0] write_grant;
-  logic [1:0]       write_lane [Banks];
-  logic [6:0]       write_bucket [Banks];
-  logic [31:0]      write_older [Banks];
-  logic [15:0]      write_tag [Banks];
+  logic [Banks-1:0][1:0]  write_lane;
+  logic [Banks-1:0][6:0]  write_bucket;
+  logic [Banks-1:0][31:0] write_older;
+  logic [Banks-1:0][15:0] write_tag;
 
   // Keys
   for (genvar k = 0; k < Lanes; k++) begin : g_key
@@ -112,7 +112,6 @@ module dce_hash (
     logic [Lanes-1:0] request;
     logic [Lanes-1:0] grant;
     logic [6:0]       read_bucket;
-    logic [1:0]       lane;
     logic [11:0]      position;
     logic [15:0]      tag;
     logic [31:0]      newer;
@@ -161,9 +160,8 @@ module dce_hash (
     // Tag compare
     // The position check is a comparator of its own beside the distance subtraction, because
     // testing the difference for zero would add levels after the carry chain.
-    assign lane = lookup_lane[b];
-    assign position = {lookup_beat, lane};
-    assign tag = lookup_tag[lane];
+    assign position = {lookup_beat, lookup_lane[b]};
+    assign tag = lookup_tag[lookup_lane[b]];
     assign newer = bank_rdata[b][31:0];
     assign older = bank_rdata[b][63:32];
     assign newer_gap = position - newer[11:0];

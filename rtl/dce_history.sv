@@ -43,13 +43,13 @@ module dce_history #(
   logic [5:0] read_row [8];
   logic [63:0] read_data [8];
 
-  logic [5:0] granted_row [8];
+  logic [7:0][5:0] granted_row;
   logic [SLOTS-1:0] xb_live_lo;
   logic [SLOTS-1:0] xb_live_hi;
-  logic [5:0] xb_row_lo [SLOTS];
-  logic [5:0] xb_row_hi [SLOTS];
-  logic [7:0] xb_bank_lo [SLOTS];
-  logic [7:0] xb_bank_hi [SLOTS];
+  logic [SLOTS-1:0][5:0] xb_row_lo;
+  logic [SLOTS-1:0][5:0] xb_row_hi;
+  logic [SLOTS-1:0][7:0] xb_bank_lo;
+  logic [SLOTS-1:0][7:0] xb_bank_hi;
   logic [5:0] set_row_lo [SLOTS];
   logic [5:0] set_row_hi [SLOTS];
 

@@ -32,7 +32,7 @@ module dce_slot_alloc #(
   logic [11:0] lane_distance [4];
   logic [11:0] lane_base [4];
   logic [8:0] lane_word_hi [4];
-  logic [SLOTS-1:0] older [SLOTS];
+  logic [SLOTS-1:0][SLOTS-1:0] older;
 
   assign hit = cand_hit & {4{cand_valid}};
 

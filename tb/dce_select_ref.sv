@@ -23,7 +23,6 @@ module dce_select_ref #(
   output logic                        tok_last,
   output logic                        tok_good,
   output logic                        tok_slot,
-  output logic [9:0]                  tok_beat,
   output logic [31:0]                 tok_bytes,
   output logic [1:0]                  tok_kind0,
   output logic [8:0]                  tok_length,
@@ -267,7 +266,6 @@ module dce_select_ref #(
     tok_last <= sel_last;
     tok_good <= sel_good;
     tok_slot <= sel_slot;
-    tok_beat <= sel_beat;
     tok_bytes <= sel_bytes;
   end
 

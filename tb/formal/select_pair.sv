@@ -18,7 +18,7 @@ module select_pair #(
   input logic [8*COMPARE_SLOTS-1:0]  slot_match
 );
 
-  localparam int WIDTH = 80 + COMPARE_SLOTS;
+  localparam int WIDTH = 70 + COMPARE_SLOTS;
 
   logic [WIDTH-1:0] closing;
   logic [WIDTH-1:0] plain;
@@ -44,16 +44,15 @@ module select_pair #(
     .tok_last      (closing[2]),
     .tok_good      (closing[3]),
     .tok_slot      (closing[4]),
-    .tok_beat      (closing[14:5]),
-    .tok_bytes     (closing[46:15]),
-    .tok_kind0     (closing[48:47]),
-    .tok_length    (closing[57:49]),
-    .tok_distance  (closing[69:58]),
-    .tok_lit       (closing[72:70]),
-    .carry_kind    (closing[74:73]),
-    .carry_lanes   (closing[76:75]),
-    .carry_slot    (closing[79:77]),
-    .slot_release  (closing[WIDTH-1:80])
+    .tok_bytes     (closing[36:5]),
+    .tok_kind0     (closing[38:37]),
+    .tok_length    (closing[47:39]),
+    .tok_distance  (closing[59:48]),
+    .tok_lit       (closing[62:60]),
+    .carry_kind    (closing[64:63]),
+    .carry_lanes   (closing[66:65]),
+    .carry_slot    (closing[69:67]),
+    .slot_release  (closing[WIDTH-1:70])
   );
 
   dce_select_ref #(
@@ -77,16 +76,15 @@ module select_pair #(
     .tok_last      (plain[2]),
     .tok_good      (plain[3]),
     .tok_slot      (plain[4]),
-    .tok_beat      (plain[14:5]),
-    .tok_bytes     (plain[46:15]),
-    .tok_kind0     (plain[48:47]),
-    .tok_length    (plain[57:49]),
-    .tok_distance  (plain[69:58]),
-    .tok_lit       (plain[72:70]),
-    .carry_kind    (plain[74:73]),
-    .carry_lanes   (plain[76:75]),
-    .carry_slot    (plain[79:77]),
-    .slot_release  (plain[WIDTH-1:80])
+    .tok_bytes     (plain[36:5]),
+    .tok_kind0     (plain[38:37]),
+    .tok_length    (plain[47:39]),
+    .tok_distance  (plain[59:48]),
+    .tok_lit       (plain[62:60]),
+    .carry_kind    (plain[64:63]),
+    .carry_lanes   (plain[66:65]),
+    .carry_slot    (plain[69:67]),
+    .slot_release  (plain[WIDTH-1:70])
   );
 
   always_comb begin
