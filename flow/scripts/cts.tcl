@@ -46,6 +46,11 @@ estimate_parasitics -placement
 report_clock_skew
 
 # timing repair at both corners
+# Each bank select of the history crossbar drives about 70 gates across the slot columns, and
+# after routing those nets broke the slew limit by up to 57 ps (runs route-2 and route-3). A fanout
+# limit, set in the flow's session only and not in the constraints, makes repair split them into
+# trees while the cells can still move.
+set_max_fanout 24 [current_design]
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 70
 

@@ -45,7 +45,10 @@ read_constraints
 estimate_parasitics -global_routing
 
 # Repair with the routed lengths, then route the changed nets again. The spares keep their places.
-# Hold on port paths came out up to 9 ps worse after extraction than here, hence the larger margin.
+# Extracted wires cost the SRAM input paths up to 9 ps of setup against the estimate here, and
+# the long select nets of the crossbar up to 60 ps of slew, hence the margins (fanout limit as at
+# the clock-tree stage). Hold on a scan input came out 14 ps worse after extraction (run route-3),
+# hence 15 ps there. Hold repair stops where a delay cell would take setup below its margin.
 set spares {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
@@ -54,10 +57,11 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -max_utilization 70
+set_max_fanout 24 [current_design]
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin 15 -max_utilization 70
+repair_timing -hold -hold_margin 15 -setup_margin 10 -max_utilization 70
 set_dont_use {HB*xp67_ASAP7_75t_*}
 detailed_placement
 foreach inst $spares {
