@@ -50,11 +50,11 @@ signoff: final netlist
 
 # Layout picture for the README (needs xvfb-run and ImageMagick, from Debian's xvfb and imagemagick).
 # The view is drawn large enough to show standard cells, then scaled down.
-picture: $(FLOW_BUILD)/3_place.odb
+picture: $(FLOW_BUILD)/6_final.odb
 	mkdir -p doc/images
-	PICTURE_DB=$(FLOW_BUILD)/3_place.odb PICTURE_PNG=$(FLOW_BUILD)/picture.png FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
+	PICTURE_DB=$(FLOW_BUILD)/6_final.odb PICTURE_PNG=$(FLOW_BUILD)/picture.png FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
 	  xvfb-run -a openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl
-	convert $(FLOW_BUILD)/picture.png -resize 640x -colors 32 doc/images/dce_place.png
+	convert $(FLOW_BUILD)/picture.png -resize 640x -colors 32 doc/images/dce_layout.png
 
 clean:
 	rm -rf build/*

@@ -7,3 +7,5 @@ place-6slots,2026-12-24,a8cdd0b,placement,6,35080,4725,47.8,9.6,0.0,-7.6,,,slvt-
 place-6slots-rvt,2026-12-24,c5ad09d,placement,6,35280,4747,46.3,3.4,0.0,-7.6,,,slvt-core.rst
 route-1,2026-12-24,a781935,GDS,6,37636,5051,47.2,5,0,1,0,0,first-full-pass.rst
 route-2,2026-12-24,9e0c458,GDS,6,38624,5151,47.5,-8.1,-16.6,1.1,0,0,first-full-pass.rst
+route-3,2026-12-24,e35a2d1,GDS,6,37929,5081,47.3,1.5,0.0,,0,0,rtl-freeze.rst
+route-4,2026-12-24,af19683,GDS,6,39817,5191,47.6,-2.1,-2.1,5.4,0,0,rtl-freeze.rst
