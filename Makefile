@@ -11,7 +11,7 @@ include signoff/scripts/checks.mk
 
 RTL = rtl/dce_pkg.sv $(filter-out rtl/dce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: vectors model-check select-proof function early ci signoff picture clean
+.PHONY: vectors model-check select-proof mutant-proof function early ci signoff picture clean
 
 # Bench vectors from the model
 vectors:
@@ -25,6 +25,11 @@ select-proof:
 	mkdir -p build/formal
 	sby -f -d build/formal/select_proof tb/formal/select_proof.sby
 
+# xb_ask reset mutant against the plain slot, and a control that must fail
+mutant-proof:
+	mkdir -p build/formal
+	sby -f -j 2 --prefix build/formal/xb_ask tb/formal/xb_ask_proof.sby
+
 # Sign-off groups that need only the sources
 function:
 	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -33,7 +38,7 @@ function:
 early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_place.odb
 
-CI_STEPS = model-check select-proof function place check-floorplan early
+CI_STEPS = model-check select-proof mutant-proof function check-port-paths place check-floorplan early
 
 # Each step stops make on a failure, so reaching the summary means all passed.
 ci: $(CI_STEPS)

@@ -49,7 +49,7 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb $(FLOW_BUILD)/stamps/fl
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/2_floorplan.log $(FLOW_SCRIPTS)/floorplan.tcl
 
 $(FLOW_BUILD)/stamps/global: $(FLOW_COMMON) $(FLOW_SCRIPTS)/global_place.tcl \
-    $(FLOW_SCRIPTS)/pin_place.tcl $(FLOW_SCRIPTS)/port_gates.tcl $(FLOW_SCRIPTS)/spare_cells.tcl \
+    $(FLOW_SCRIPTS)/pin_place.tcl $(FLOW_SCRIPTS)/port_flops.tcl $(FLOW_SCRIPTS)/spare_cells.tcl \
     $(FLOW_SCRIPTS)/scan_stitch.tcl
 	$(flow_digest)
 
@@ -62,7 +62,12 @@ $(FLOW_BUILD)/stamps/place: $(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_place.tcl $(FL
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_1_global.odb $(FLOW_BUILD)/stamps/place
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/3_place.log $(FLOW_SCRIPTS)/detail_place.tcl
 
-.PHONY: synth floorplan place check-floorplan
+# No input port may reach an output port through logic.
+check-port-paths: $(FLOW_BUILD)/1_synth.odb
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_SCRIPTS=$(FLOW_SCRIPTS) openroad -no_init -no_splash \
+	  -threads 1 -exit -log $(FLOW_BUILD)/logs/port_paths.log $(FLOW_SCRIPTS)/port_paths.tcl
+
+.PHONY: synth floorplan place check-floorplan check-port-paths
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
@@ -81,8 +86,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/stamps/cts
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/4_cts.log $(FLOW_SCRIPTS)/cts.tcl
 
 # routing
-$(FLOW_BUILD)/stamps/global_route: $(FLOW_COMMON) $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/pdn.tcl \
-    $(FLOW_SCRIPTS)/reports.tcl
+$(FLOW_BUILD)/stamps/global_route: $(FLOW_COMMON) $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/reports.tcl
 	$(flow_digest)
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/stamps/global_route
@@ -94,11 +98,26 @@ $(FLOW_BUILD)/stamps/route: $(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_route.tcl
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/stamps/route
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_route.log $(FLOW_SCRIPTS)/detail_route.tcl
 
+# post-route repair, one mode a session: the functional constraints (scan_en free, so the shift
+# paths are repaired with them), then the shift constraints
+$(FLOW_BUILD)/stamps/repair: $(FLOW_COMMON) constraints/dce_shift.sdc $(FLOW_SCRIPTS)/repair_postroute.tcl \
+    $(FLOW_SCRIPTS)/reports.tcl
+	$(flow_digest)
+
+$(FLOW_BUILD)/5_2_func.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/stamps/repair
+	REPAIR_MODE=func REPAIR_FROM=$< REPAIR_TO=$@ $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_2_func.log \
+	  $(FLOW_SCRIPTS)/repair_postroute.tcl
+
+$(FLOW_BUILD)/5_2_repair.odb: $(FLOW_BUILD)/5_2_func.odb $(FLOW_BUILD)/stamps/repair
+	REPAIR_MODE=shift REPAIR_FROM=$< REPAIR_TO=$@ FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=constraints/dce_shift.sdc \
+	  FLOW_SCRIPTS=$(FLOW_SCRIPTS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
+	  -log $(FLOW_BUILD)/logs/5_2_shift.log $(FLOW_SCRIPTS)/repair_postroute.tcl
+
 # fill, final database and GDS
 $(FLOW_BUILD)/stamps/final: $(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/reports.tcl
 	$(flow_digest)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/stamps/final
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_repair.odb $(FLOW_BUILD)/stamps/final
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log $(FLOW_SCRIPTS)/final.tcl
 
 # The technology file for KLayout names the LEFs relative to the DEF's folder, so it is written
@@ -123,9 +142,10 @@ $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) openroad -no_init -no_splash -threads 1 -exit \
 	  -log $(FLOW_BUILD)/logs/6_final_netlist.log $(FLOW_SCRIPTS)/final_netlist.tcl
 
-.PHONY: cts global-route route final netlist
+.PHONY: cts global-route route repair final netlist
 cts: $(FLOW_BUILD)/4_cts.odb
 global-route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
+repair: $(FLOW_BUILD)/5_2_repair.odb
 final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 netlist: $(FLOW_BUILD)/6_final.v

@@ -44,6 +44,19 @@ module dce #(
   // The flow stitches the scan chains
   assign scan_out = 16'd0;
 
+  // Reset registers, one per clock, placed at their reset pins. Every unit takes the
+  // registered reset; each port drives besides only the ready flops of its own interface.
+  logic core_rst_q;
+  logic cfg_rst_q;
+
+  always_ff @(posedge core_clk) begin
+    core_rst_q <= core_rst_n;
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_rst_q <= cfg_rst_n;
+  end
+
   // Configuration
   logic        enable;
   logic [12:0] threshold;
@@ -80,7 +93,8 @@ module dce #(
 
   dce_input u_input (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_q),
+    .port_rst_n    (core_rst_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
@@ -123,7 +137,7 @@ module dce #(
 
   dce_hash u_hash (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_q),
     .rel_valid   (rel_valid),
     .rel_first   (rel_first),
     .rel_last    (rel_last),
@@ -190,7 +204,7 @@ module dce #(
 
   dce_tag_pipe u_tag_pipe (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_q),
     .cand_valid  (cand_valid),
     .cand_first  (cand_first),
     .cand_last   (cand_last),
@@ -231,7 +245,7 @@ module dce #(
   for (genvar i = 0; i < COMPARE_SLOTS; i++) begin : g_slot
     dce_compare_slot u_slot (
       .clk            (core_clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (core_rst_q),
       .scan_en        (scan_en),
       .start          (slot_start[i]),
       .start_p0       (start_p0[12*i +: 12]),
@@ -261,7 +275,7 @@ module dce #(
     .COMPARE_SLOTS (COMPARE_SLOTS)
   ) u_history (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_q),
     .hist_we    (hist_we),
     .hist_word  (hist_word),
     .hist_half  (hist_half),
@@ -279,7 +293,7 @@ module dce #(
     .COMPARE_SLOTS (COMPARE_SLOTS)
   ) u_select (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_q),
     .sel_valid     (sel_valid),
     .sel_first     (sel_first),
     .sel_last      (sel_last),
@@ -329,7 +343,7 @@ module dce #(
 
   dce_encode u_encode (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_q),
     .tok_valid    (tok_valid),
     .tok_first    (tok_first),
     .tok_last     (tok_last),
@@ -373,7 +387,7 @@ module dce #(
 
   dce_packer u_packer (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_q),
     .enc_valid     (enc_valid),
     .enc_first     (enc_first),
     .enc_last      (enc_last),
@@ -408,7 +422,7 @@ module dce #(
 
   dce_buffer u_buffer (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_q),
     .raw_we        (raw_we),
     .raw_slot      (raw_slot),
     .raw_addr      (raw_addr),
@@ -433,7 +447,7 @@ module dce #(
 
   dce_output u_output (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_q),
     .pkt_valid     (pkt_valid),
     .pkt_first     (pkt_first),
     .pkt_last      (pkt_last),
@@ -454,9 +468,10 @@ module dce #(
   // Registers
   dce_regs u_regs (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_q     (core_rst_q),
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_n),
+    .cfg_rst_q      (cfg_rst_q),
     .scan_en        (scan_en),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),

@@ -7,7 +7,8 @@ module dce_input
   import dce_pkg::*;
 (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         rst_n,       // registered core reset
+  input  logic         port_rst_n,  // core_rst_n port, for the ready flop only
 
   input  logic [63:0]  s_axis_tdata,
   input  logic         s_axis_tvalid,
@@ -57,6 +58,9 @@ module dce_input
   logic                 block_slot;
   logic                 sweep_active;
   logic                 between_ready;
+  logic                 block_open_next;
+  logic                 dropping_next;
+  logic                 between_ready_next;
 
   logic                 accept;
   logic                 take_beat;
@@ -83,7 +87,14 @@ module dce_input
   logic                 release_waiting;
 
   // Handshake
-  assign s_axis_tready = rst_n & (block_open | dropping | (between_ready & enable));
+  // s_axis_tready is a flop whose next state is the core_rst_n port ANDed with the input's
+  // ready in the next cycle, so it falls at the edge that first samples the port low, together
+  // with the registered reset that every unit takes, and no port reaches it through logic.
+  always_ff @(posedge clk) begin
+    s_axis_tready <= port_rst_n & (block_open_next | dropping_next
+                                   | (between_ready_next & enable));
+  end
+
   assign accept = s_axis_tvalid & s_axis_tready;
 
   // Framing of the accepted beat
@@ -99,21 +110,31 @@ module dce_input
   assign delta = s_axis_tdata[31:0] ^ s_axis_tdata[63:32];
 
   // Block state, epoch and slot pointer
-  always_ff @(posedge clk) begin
+  always_comb begin
+    block_open_next = block_open;
+    dropping_next = dropping;
     if (!rst_n) begin
-      block_open <= 1'b0;
-      dropping <= 1'b0;
+      block_open_next = 1'b0;
+      dropping_next = 1'b0;
+    end else begin
+      if (take_beat) begin
+        block_open_next = !block_end;
+      end
+      if (over_length) begin
+        dropping_next = 1'b1;
+      end else if (drop_end) begin
+        dropping_next = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    block_open <= block_open_next;
+    dropping <= dropping_next;
+    if (!rst_n) begin
       epoch <= '0;
       slot_pointer <= 1'b0;
     end else begin
-      if (take_beat) begin
-        block_open <= !block_end;
-      end
-      if (over_length) begin
-        dropping <= 1'b1;
-      end else if (drop_end) begin
-        dropping <= 1'b0;
-      end
       if (opening) begin
         epoch <= epoch + 4'd1;
       end
@@ -156,13 +177,11 @@ module dce_input
   // Ready between blocks
   // A register of its own that looks one edge ahead at the gap and the sweep, because the sweep
   // flag also drives the write ports of all hash banks and must stay off the tready path.
+  assign between_ready_next = rst_n & !(block_end | drop_end) & (gap_count <= GapWidth'(1))
+                              & (!sweep_active | (sweep_addr == LastBucket));
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      between_ready <= 1'b0;
-    end else begin
-      between_ready <= !(block_end | drop_end) & (gap_count <= GapWidth'(1))
-                     & (!sweep_active | (sweep_addr == LastBucket));
-    end
+    between_ready <= between_ready_next;
   end
 
   // Hash sweep

@@ -3,13 +3,17 @@
 // at a time, a waiting write ahead of a waiting read. Register accesses complete at the edge
 // that starts them. Table accesses and the counter clear flip cmd_toggle and wait until the
 // core returns it on ack_toggle.
+// The logic takes the registered resets. The cfg_rst_n port drives only the handshake flops
+// (the three readies, bvalid and rvalid), whose next state is the port ANDed with their own, so
+// that they fall at the edge that first samples the port low, together with cfg_rst_q.
 module dce_regs
   import dce_pkg::*;
 (
   input  logic        core_clk,
-  input  logic        core_rst_n,
+  input  logic        core_rst_q,  // registered core reset
   input  logic        cfg_clk,
-  input  logic        cfg_rst_n,
+  input  logic        cfg_rst_n,   // cfg reset port, for the handshake flops only
+  input  logic        cfg_rst_q,   // registered cfg reset
   input  logic        scan_en,
 
   input  logic [11:0] s_axil_awaddr,
@@ -85,6 +89,9 @@ module dce_regs
   logic [31:0] cmd_data;
   logic        ack_toggle;
   logic        refused;
+  logic        table_pending;
+  logic        core_reset_hit;
+  logic        failed;
 
   logic        status_idle;
   logic        status_busy;
@@ -121,45 +128,78 @@ module dce_regs
   assign answer = waiting_ack && ack_toggle == cmd_toggle;
   assign answer_read = answer && cmd_kind == CMD_TABLE_READ;
 
-  // Holding registers
-  assign s_axil_awready = cfg_rst_n && !aw_full;
-  assign s_axil_wready = cfg_rst_n && !w_full;
-  assign s_axil_arready = cfg_rst_n && !ar_full;
+  // A table access ends with SLVERR when the core refused it, or when the registered core
+  // reset is low at any cfg_clk edge while it is pending, the answering edge included, since
+  // the core may then have dropped it or lost the entry it read.
+  assign table_pending = cmd_kind != CMD_CLEAR;
+  assign failed = refused || (table_pending && (core_reset_hit || !core_rst_q));
 
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
-      aw_full <= 1'b0;
-      w_full <= 1'b0;
-      ar_full <= 1'b0;
+    if (!cfg_rst_q || start_command) begin
+      core_reset_hit <= 1'b0;
+    end else if (waiting_ack && !core_rst_q) begin
+      core_reset_hit <= 1'b1;
+    end
+  end
+
+  // Holding registers
+  logic aw_take;
+  logic w_take;
+  logic ar_take;
+  logic aw_full_next;
+  logic w_full_next;
+  logic ar_full_next;
+
+  assign aw_take = s_axil_awvalid && s_axil_awready;
+  assign w_take = s_axil_wvalid && s_axil_wready;
+  assign ar_take = s_axil_arvalid && s_axil_arready;
+
+  always_comb begin
+    aw_full_next = aw_full;
+    w_full_next = w_full;
+    ar_full_next = ar_full;
+    if (!cfg_rst_q) begin
+      aw_full_next = 1'b0;
+      w_full_next = 1'b0;
+      ar_full_next = 1'b0;
     end else begin
-      if (s_axil_awvalid && !aw_full) begin
-        aw_full <= 1'b1;
+      if (aw_take) begin
+        aw_full_next = 1'b1;
       end else if (start_write) begin
-        aw_full <= 1'b0;
+        aw_full_next = 1'b0;
       end
 
-      if (s_axil_wvalid && !w_full) begin
-        w_full <= 1'b1;
+      if (w_take) begin
+        w_full_next = 1'b1;
       end else if (start_write) begin
-        w_full <= 1'b0;
+        w_full_next = 1'b0;
       end
 
-      if (s_axil_arvalid && !ar_full) begin
-        ar_full <= 1'b1;
+      if (ar_take) begin
+        ar_full_next = 1'b1;
       end else if (start_read) begin
-        ar_full <= 1'b0;
+        ar_full_next = 1'b0;
       end
     end
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (s_axil_awvalid && !aw_full) begin
+    aw_full <= aw_full_next;
+    w_full <= w_full_next;
+    ar_full <= ar_full_next;
+    s_axil_awready <= cfg_rst_n && !aw_full_next;
+    s_axil_wready <= cfg_rst_n && !w_full_next;
+    s_axil_arready <= cfg_rst_n && !ar_full_next;
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (aw_take) begin
       aw_addr <= s_axil_awaddr[11:2];
     end
-    if (s_axil_wvalid && !w_full) begin
+    if (w_take) begin
       w_data <= s_axil_wdata;
     end
-    if (s_axil_arvalid && !ar_full) begin
+    if (ar_take) begin
       ar_addr <= s_axil_araddr[11:2];
     end
   end
@@ -168,14 +208,14 @@ module dce_regs
   logic config_clk;
 
   clock_gate u_config_gate (
-    .en      (!cfg_rst_n || write_config),
+    .en      (!cfg_rst_q || write_config),
     .test_en (scan_en),
     .clk_in  (cfg_clk),
     .clk_out (config_clk)
   );
 
   always_ff @(posedge config_clk) begin
-    if (!cfg_rst_n) begin
+    if (!cfg_rst_q) begin
       enable <= 1'b0;
       threshold <= 13'h1000;
       table_sel <= 2'd0;
@@ -200,12 +240,14 @@ module dce_regs
   assign start_table_read = start_read && read_table;
   assign start_command = (start_write && write_command) || start_table_read;
 
+  // cfg_reset_seen is high in every core_clk cycle that follows a cfg_clk edge at which the
+  // cfg logic was reset (cfg_rst_q low), the cycles in which CMD_TOGGLE may have been cleared.
   always_ff @(posedge cfg_clk) begin
-    cfg_reset_seen <= !cfg_rst_n;
+    cfg_reset_seen <= !cfg_rst_q;
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
+    if (!cfg_rst_q) begin
       cmd_toggle <= 1'b0;
       waiting_ack <= 1'b0;
     end else if (start_command) begin
@@ -217,14 +259,14 @@ module dce_regs
   end
 
   clock_gate u_command_gate (
-    .en      (!cfg_rst_n || start_command),
+    .en      (!cfg_rst_q || start_command),
     .test_en (scan_en),
     .clk_in  (cfg_clk),
     .clk_out (command_clk)
   );
 
   always_ff @(posedge command_clk) begin
-    if (!cfg_rst_n) begin
+    if (!cfg_rst_q) begin
       cmd_kind <= CMD_CLEAR;
       cmd_index <= 8'd0;
       cmd_data <= 32'd0;
@@ -239,22 +281,34 @@ module dce_regs
   end
 
   // Write response
-  always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
-      bvalid <= 1'b0;
-      bresp <= RESP_OKAY;
-    end else if (start_write && !write_command) begin
-      bvalid <= 1'b1;
-      bresp <= RESP_OKAY;
-    end else if (answer && !answer_read) begin
-      bvalid <= 1'b1;
-      bresp <= refused ? RESP_SLVERR : RESP_OKAY;
+  logic bvalid_next;
+
+  always_comb begin
+    bvalid_next = bvalid;
+    if (!cfg_rst_q) begin
+      bvalid_next = 1'b0;
+    end else if ((start_write && !write_command) || (answer && !answer_read)) begin
+      bvalid_next = 1'b1;
     end else if (s_axil_bready) begin
-      bvalid <= 1'b0;
+      bvalid_next = 1'b0;
     end
   end
 
-  assign s_axil_bvalid = cfg_rst_n && bvalid;
+  always_ff @(posedge cfg_clk) begin
+    bvalid <= bvalid_next;
+    s_axil_bvalid <= cfg_rst_n && bvalid_next;
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_q) begin
+      bresp <= RESP_OKAY;
+    end else if (start_write && !write_command) begin
+      bresp <= RESP_OKAY;
+    end else if (answer && !answer_read) begin
+      bresp <= failed ? RESP_SLVERR : RESP_OKAY;
+    end
+  end
+
   assign s_axil_bresp = bresp;
 
   // Read response
@@ -279,44 +333,51 @@ module dce_regs
 
   assign read_load = (start_read && !read_table) || answer_read;
 
-  always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
-      rvalid <= 1'b0;
+  logic rvalid_next;
+
+  always_comb begin
+    rvalid_next = rvalid;
+    if (!cfg_rst_q) begin
+      rvalid_next = 1'b0;
     end else if (read_load) begin
-      rvalid <= 1'b1;
+      rvalid_next = 1'b1;
     end else if (s_axil_rready) begin
-      rvalid <= 1'b0;
+      rvalid_next = 1'b0;
     end
   end
 
+  always_ff @(posedge cfg_clk) begin
+    rvalid <= rvalid_next;
+    s_axil_rvalid <= cfg_rst_n && rvalid_next;
+  end
+
   clock_gate u_read_gate (
-    .en      (!cfg_rst_n || read_load),
+    .en      (!cfg_rst_q || read_load),
     .test_en (scan_en),
     .clk_in  (cfg_clk),
     .clk_out (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (!cfg_rst_n) begin
+    if (!cfg_rst_q) begin
       rdata <= 32'd0;
       rresp <= RESP_OKAY;
     end else if (answer_read) begin
-      rdata <= refused ? 32'd0 : tbl_rdata;
-      rresp <= refused ? RESP_SLVERR : RESP_OKAY;
+      rdata <= failed ? 32'd0 : tbl_rdata;
+      rresp <= failed ? RESP_SLVERR : RESP_OKAY;
     end else begin
       rdata <= register_value;
       rresp <= RESP_OKAY;
     end
   end
 
-  assign s_axil_rvalid = cfg_rst_n && rvalid;
   assign s_axil_rdata = rdata;
   assign s_axil_rresp = rresp;
 
   // Core side
   dce_regs_core u_core (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_q),
     .scan_en        (scan_en),
     .enable         (enable),
     .table_sel      (table_sel),

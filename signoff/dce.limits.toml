@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; this is the ceiling
-cells = 100000
+# ceiling at twice the planned size, which is about 40,000 placed cells at
+# six compare slots (the hand-off sheet estimated about 50,000)
+cells = 80000
 
 [limits]
 ir_drop_pct = 3.0
@@ -96,3 +97,10 @@ max = 1040
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# outline at RTL freeze: 50% utilization of the as-built area (cells, taps
+# and macros, 16,530 um2), about 2:1 wide, with the 2.16 um ring, rounded up
+# for the row and track grid
+[[goal]]
+figure = "die_area_um2"
+max = 35200

@@ -8,8 +8,10 @@ import sys
 import odb
 
 MACRO_ORDER = ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_256x32", "fakeram_256x128"]
-UTILIZATION = (0.40, 0.60)
+UTILIZATION = (0.40, 0.50)
 ASPECT = (1.8, 2.2)
+CORE_UM = (257.04, 129.60)
+DIE_AREA_MAX_UM2 = 35200.0
 HALO_UM = 2.0
 MIN_CHANNEL_UM = 5.0
 SIDES = {
@@ -105,6 +107,11 @@ def main(odb_path, config_path):
         problems.append(f"utilization {utilization:.3f} outside {UTILIZATION}")
     if not ASPECT[0] <= aspect <= ASPECT[1]:
         problems.append(f"die aspect {aspect:.2f} outside {ASPECT}")
+    if (core.dx(), core.dy()) != tuple(round(side * um) for side in CORE_UM):
+        problems.append(f"core {core.dx() / um} x {core.dy() / um} um, not {CORE_UM[0]} x {CORE_UM[1]}")
+    die_area = die.dx() * die.dy() / um / um
+    if die_area > DIE_AREA_MAX_UM2:
+        problems.append(f"die {die_area:.0f} um2 over {DIE_AREA_MAX_UM2:.0f}")
     unplaced = [inst.getName() for inst in insts if not inst.isPlaced()]
     problems += [f"{name} is not placed" for name in unplaced]
     judge("utilization", problems)
@@ -114,12 +121,18 @@ def main(odb_path, config_path):
     if sorted(inst.getMaster().getName() for inst in macros) != sorted(
             [MACRO_ORDER[0]] * 8 + [MACRO_ORDER[1]] * 8 + [MACRO_ORDER[2]] * 4 + [MACRO_ORDER[3]] * 4):
         problems.append("the macros are not 8 hash banks, 8 history banks, 4 literal tables and 4 slot memories")
+    tracks = block.findTrackGrid(db.getTech().findLayer("M4"))
+    track_origin, _, track_step = tracks.getGridPatternY(0)
     for inst in macros:
         box = inst.getBBox()
+        pin = next(iterm for iterm in inst.getITerms() if iterm.getMTerm().getSigType() == "SIGNAL")
+        pin_box = pin.getBBox()
+        if ((pin_box.yMin() + pin_box.yMax()) // 2 - track_origin) % track_step:
+            problems.append(f"{inst.getName()} has its pins off the M4 tracks")
         if inst.getOrient() not in ("R0", "MY"):
             problems.append(f"{inst.getName()} is {inst.getOrient()}, not R0 or MY")
-        if box.yMin() != core.yMin() and box.yMax() != core.yMax():
-            problems.append(f"{inst.getName()} is not flush with the north or south core edge")
+        if abs(box.yMin() - core.yMin()) >= track_step and abs(box.yMax() - core.yMax()) >= track_step:
+            problems.append(f"{inst.getName()} is not within one M4 track of the north or south core edge")
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
             problems.append(f"{inst.getName()} is {inst.getPlacementStatus()}, not fixed")
     for kind, later in zip(MACRO_ORDER, MACRO_ORDER[1:]):
@@ -132,7 +145,7 @@ def main(odb_path, config_path):
         problems.append("the slot memories do not stand in one row")
     rows = {}
     for inst in macros:
-        edge = "north" if inst.getBBox().yMax() == core.yMax() else "south"
+        edge = "north" if abs(inst.getBBox().yMax() - core.yMax()) < track_step else "south"
         rows.setdefault((edge, inst.getMaster().getName()), []).append(inst)
     for (edge, kind), row in rows.items():
         row.sort(key=lambda inst: inst.getBBox().xMin())

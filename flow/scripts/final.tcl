@@ -1,7 +1,7 @@
 # Fill and the final database
 
 source $::env(FLOW_SCRIPTS)/load.tcl
-load_stage $build/5_route.odb
+load_stage $build/5_2_repair.odb
 set block [ord::get_db_block]
 
 # Fill cells carry only the rails, so they go in after routing. Decap cells would bring M1 shapes

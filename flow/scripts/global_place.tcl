@@ -7,7 +7,7 @@ load_stage $build/2_floorplan.odb
 global_placement -skip_io -density 0.60
 source $scripts/pin_place.tcl
 global_placement -timing_driven -routability_driven -density 0.60
-source $scripts/port_gates.tcl
+source $scripts/port_flops.tcl
 
 source $scripts/spare_cells.tcl
 source $scripts/scan_stitch.tcl

@@ -4,39 +4,6 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 load_stage $build/4_cts.odb
 set block [ord::get_db_block]
 
-# Macros whose pins miss the M4 tracks
-# The north row of history banks stands flush with the core top, which leaves their pins 16 nm
-# off the M4 tracks, and the router then reaches none of them. Such a macro moves onto the
-# tracks, away from its core edge, and the power grid is built again for its new vias.
-set core [$block getCoreArea]
-set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
-lassign [$tracks getGridPatternY 0] track_origin track_count track_step
-set moved {}
-foreach inst [macro_insts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      break
-    }
-  }
-  set box [$iterm getBBox]
-  set offset [expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_step}]
-  if {$offset} {
-    lassign [$inst getLocation] x y
-    set y [expr {[[$inst getBBox] yMax] == [$core yMax] ? $y - $offset : $y + $track_step - $offset}]
-    $inst setPlacementStatus PLACED
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    lappend moved [$inst getName]
-  }
-}
-if {[llength $moved]} {
-  puts "global route: [llength $moved] macros moved onto the M4 tracks: $moved"
-  pdngen -ripup
-  source $scripts/pdn.tcl
-  check_macros
-  check_supply_pins 1
-}
-
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_grt_congestion.rpt -verbose
 
 set ::clock_tree_built 1

@@ -12,6 +12,25 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 set pin_channel 10.0
 set output_band 27.0
 
+# A macro flush with the core top has its pins 16 nm off the M4 tracks, and the router then
+# reaches none of them. Such a macro moves onto the tracks, away from its core edge.
+set m4_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_tracks getGridPatternY 0] track_origin track_count track_step
+
+proc track_offset {inst edge} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      break
+    }
+  }
+  set box [$iterm getBBox]
+  set offset [expr {(([$box yMin] + [$box yMax]) / 2 - $::track_origin) % $::track_step}]
+  if {$offset == 0} {
+    return 0
+  }
+  return [expr {$edge eq "north" ? -$offset : $::track_step - $offset}]
+}
+
 proc place_row {insts left edge} {
   set x $left
   set index 0
@@ -22,6 +41,11 @@ proc place_row {insts left edge} {
     set y [expr {$edge eq "north" ? $::core_top - $height : $::core_bottom}]
     set orient [expr {$index % 2 ? "R0" : "MY"}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    set status [$inst getPlacementStatus]
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $origin_x [expr {$origin_y + [track_offset $inst $edge]}]
+    $inst setPlacementStatus $status
     if {$orient eq "MY"} {
       lappend ::pin_channels [list [expr {$x + $width}] $y [expr {$x + $width + $::pin_channel}] [expr {$y + $height}]]
       set x [expr {$x + $width + $::pin_channel}]
@@ -66,7 +90,9 @@ foreach inst $slot_memories {
 }
 set site_width 0.054
 set left [expr {round(($core_right - $output_band - $slot_width) / $site_width) * $site_width}]
-if {$left < $right + $pin_channel} {
+# Their blank west edge faces the blank east edge of the literal tables, so only the two
+# keep-outs must fit between them.
+if {$left < $right + 4.0} {
   error "the slot memories do not fit east of the literal tables"
 }
 place_row $slot_memories $left south
