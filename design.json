@@ -66,6 +66,7 @@
       "+test=gaps",
       "+test=resets",
       "+test=reset_commands",
+      "+test=reset_edges",
       "+test=counters",
       "+test=matches",
       "+test=conflicts"

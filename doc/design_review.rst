@@ -135,3 +135,160 @@ the test or run that covers it. Test names are runs of the project testbench
        write.
      - ``conflicts`` (all-zero page) and ``workload``, with the X-reading
        models.
+
+R1 to R4 were found later, by reading the change that registers both resets
+against the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After an odd number of commands, ``cfg_rst_n`` alone clears
+       CMD_TOGGLE while the core's copy still holds 1, so the core could act
+       on a command that nobody sent (with the cleared fields, a counter
+       clear). A core reset alone could repeat the last command.
+     - high
+     - The copy has no reset and follows the toggle at every core_clk edge.
+       The pulse is suppressed while the registered core reset is low and in
+       the two core_clk cycles after a cfg_clk edge that reset the cfg logic,
+       and in those cycles ACK_TOGGLE follows CMD_TOGGLE.
+     - ``reset_commands`` (each reset alone after an odd and an even number
+       of commands, with blocks streaming and with the core idle; counters
+       and table entries read back)
+   * - R2
+     - ``core_rst_n`` is first sampled low close to the cfg_clk edge C that
+       starts a table access. The core may drop the pulse or lose the entry
+       it read while the cfg side waits, so the access could hang or answer
+       OKAY with a stale entry.
+     - high
+     - The core loads ACK_TOGGLE in every cycle in reset, so the access
+       always ends. It fails with SLVERR (read data 0) when the core refused
+       it or when the registered core reset is low at any cfg_clk edge while
+       it waits, the answering edge included. A failed write may have been
+       made.
+     - ``reset_edges`` (table read and write, ``core_rst_n`` first sampled
+       low at C-1 to C+4), ``reset_commands``; the testbench checks the
+       answer edge and response of every command
+   * - R3
+     - A transfer offered at the edge that first samples a reset low, one
+       edge later, or at the first edge after the reset ends. With the
+       handshake outputs now registers, it was not said whether such a
+       transfer is taken and what becomes of it.
+     - medium
+     - The handshake flops take the reset port ANDed with their next state.
+       A beat or transfer at c (C) is taken and then dropped with its block
+       or abandoned without a response. Nothing is taken from c+1 (C+1) on
+       until the readies rise again, ``s_axis_tready`` in cycle r+130 at the
+       earliest and the AXI4-Lite readies in the cycle after R+1.
+     - ``reset_edges`` (beats and AW, W and AR transfers at each of these
+       edges, responses at C with ready high and low), ``resets`` (an
+       access in the first cycle after each reset)
+   * - R4
+     - The plan's names table gave four compare slots, while the outline is
+       sized for six.
+     - low
+     - COMPARE_SLOTS stays at six, and the floorplan check in CI holds the
+       utilization against 50%.
+     - Floorplan check (``make check-floorplan``)
+
+Revision B
+----------
+
+Revision B (*Far literals* in the specification) was reviewed the same way,
+against the specification and the change plan alone. Its testbench plays every run twice, the second time with
+FAR_LITERALS set in every CTRL write, and the run ``far`` holds the directed
+cases below in both passes. The select proof compares the closing and plain
+forms with the setting free in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome or fix
+     - Covered by
+   * - B1
+     - A 4-byte match at distance 256, starting at each lane 0 to 3.
+     - none
+     - Not far, since the rule is d > 256. It goes out as in revision A, a
+       match token of length 4, with the setting clear or set.
+     - ``far`` (distance 256 at every lane)
+   * - B2
+     - A 4-byte match at distance 257 starting at lane 0.
+     - none
+     - Step 3 gives e = 3 and the walk goes on at lane 4. With the setting,
+       places 0 to 3 hold the four literals, the slot is released in this
+       beat, and the next beat starts with carry NONE.
+     - ``far`` (distance 257 at lane 0, also in two consecutive beats)
+   * - B3
+     - A 4-byte match at distance 257 starting at lane 1, 2 or 3, so that it
+       crosses into the next beat. As first written, carry SPILL k, s sends
+       no token in beat u+1, and step 4 releases only the slot of a token
+       that went out, so slot s would stay busy and the slots would run out.
+     - high
+     - Step 4 takes the literals of a far match for its token, so slot s is
+       released in beat u+1. Beat u holds literals in places k to 3 and
+       beat u+1 in places 0 to k-1, and the walk of beat u+1 starts at lane
+       k, so a beat still gives at most four codes and carry code 3 is not
+       needed.
+     - ``far`` (distance 257 at lanes 1 to 3), the select proof
+   * - B4
+     - Far 4-byte matches back to back across a boundary: a far SPILL token
+       and a new far start in one beat, a near 4-byte spill before a far
+       start, a far spill before a near one.
+     - none
+     - The two changes fill different places of the beat (0 to k-1 and k'
+       to 3), and the carry is that of the new start.
+     - ``far`` (back-to-back pairs)
+   * - B5
+     - A far 4-byte match as the last match of a block: at lane 0 of the
+       last beat (bytes 4,092 to 4,095), and from lane 1 of beat 1,022 into
+       the last beat.
+     - none
+     - The last beat compares only its own four bytes, so a start at its
+       lane 0 has r = 4, and the literals go out in the last beat with the
+       end-of-block code in the cycle after. Lanes 1 to 3 of the last beat
+       form no key. The spill puts the literal of lane 0 in the last beat.
+       The latency stays 18 cycles.
+     - ``far`` (two pages ending in far matches), the latency check of
+       every run
+   * - B6
+     - A block whose length crosses THRESHOLD, or 4,096 bytes, only with the
+       setting. With the fixed literal codes a far match costs 9 to 17 more
+       bits as literals, so a page of 8-bit literals with three far matches
+       is 4,093 bytes without the setting and 4,098 with it.
+     - low
+     - The RAW decision and OVERFLOW take the length of the codes as sent,
+       so that block goes RAW with OVERFLOW. The specification says that
+       the setting lengthens packets under the fixed codes.
+     - ``far`` (that page in both passes; THRESHOLD between the two lengths
+       of a page under a delta-tuned table, which the setting shortens)
+   * - B7
+     - FAR_LITERALS written during a block. Read by select in every beat,
+       as the plan first had it, one block would mix both encodings, and
+       its length would depend on the cfg_clk phase of the write.
+     - medium
+     - Select samples the bit once per block, at edge R(0)+7 (edge m+8
+       after the edge m that accepts the second beat), into a core_clk flop.
+       Beat 0 cannot hold a far match, so it needs no sample. A cfg reset
+       during the block leaves the sample alone.
+     - ``far`` (writes that take effect around edge m+8 and in mid-block,
+       in both directions), ``resets`` (cfg reset during a block)
+   * - B8
+     - A far match of five bytes at each start lane, and a longer match cut
+       short by a refused read.
+     - none
+     - r >= 5, so it goes out as in revision A. The length of a spill is
+       fixed at its start, and a refused read under carry OPEN ends the
+       match at lane 3, at least five bytes from its start, so no longer
+       match becomes a 4-byte one later.
+     - ``far`` (5-byte matches at distance 257 at every lane),
+       ``conflicts``

@@ -122,13 +122,13 @@ A block is 1,024 beats, 4,096 bytes of new data and 4,096 bytes of its prior
 version. The encoder compresses the delta, the byte-wise XOR of the two. Byte
 position p of the block (0 to 4,095) is lane p mod 4 of beat p div 4.
 
-``s_axis_tready`` is high in cycle n when ``core_rst_n`` is high and, after
-edge n-1, one of the following holds:
+``s_axis_tready`` is a register output. It is high in cycle n when edge n-1
+sampled ``core_rst_n`` high and, after edge n-1, one of the following holds:
 
 * a block is open (its first beat has been accepted and its last has not),
 * the input is discarding the tail of an over-length block,
 * the input is between blocks, the gap has passed, the hash sweep is done
-  and CTRL.ENABLE is 1.
+  and CTRL.ENABLE was 1 in cycle n-1.
 
 The first beat accepted while the input is between blocks opens a block.
 A block ends at the first of these beats:
@@ -149,7 +149,9 @@ it had. The counters increment at the edge after the one that accepted the
 offending beat.
 
 Clearing CTRL.ENABLE lets an open block finish and stops the next one from
-opening. A block opens at edge n only if ENABLE was 1 during cycle n.
+opening. A block opens at edge n only if ENABLE was 1 during cycle n-1, so
+``s_axis_tready`` follows a write of ENABLE one core_clk cycle after the
+cfg_clk edge that makes it.
 
 Output stream
 -------------
@@ -187,16 +189,26 @@ value held in the cycle that ends at edge n+16. A RAW packet reports a
 length of 4,096. Literal code bits above a table entry's length are not
 sent.
 
-A core reset stops a packet at once: ``m_axis_tvalid`` is low from the cycle
-after the edge that samples ``core_rst_n`` low. A beat presented in the
-cycle that ends at that edge is still taken, and the packet ends there
+A core reset stops a packet one cycle after the edge that first samples
+``core_rst_n`` low (edge c): ``m_axis_tvalid`` is low from cycle c+2. Beats
+presented in cycles c and c+1 are still sent, and the packet ends there
 without ``m_axis_tlast``.
 
 Resets
 ------
 
-Both resets are synchronous and active low. Each acts at every rising edge of
-its own clock at which it is sampled low, so the minimum lengths are:
+Both resets are synchronous and active low. Each port is sampled by a reset
+register at its pin, and every unit takes that registered reset, so the logic
+is reset at each edge that follows an edge at which the port was sampled low.
+Besides the reset register, a reset port drives only the handshake flops of
+its own interface, which take the port ANDed with their next state. The
+handshake outputs therefore fall at the edge that first samples the port low,
+together with the registered reset, and no input port reaches an output port
+through logic.
+
+In the tables below, edge c (or C on cfg_clk) is the first edge that samples
+the port low and edge r (or R) the last. Cycle n is the cycle that ends at
+edge n.
 
 .. list-table::
    :header-rows: 1
@@ -205,23 +217,58 @@ its own clock at which it is sampled low, so the minimum lengths are:
      - Minimum assertion
      - Clears
    * - ``core_rst_n``
-     - 1 core_clk cycle, low at one rising edge of core_clk
+     - Low at two consecutive rising edges of core_clk, so that a cfg_clk
+       edge always sees the registered core reset
      - Input, pipeline, buffers and output, counters, epoch, slot pointer.
        Starts the hash sweep.
    * - ``cfg_rst_n``
-     - 1 cfg_clk cycle, low at one rising edge of cfg_clk (2 core_clk
-       cycles)
+     - Low at one rising edge of cfg_clk (two core_clk cycles)
      - CTRL, THRESHOLD, TABLE_SEL, the AXI4-Lite state and the command
        toggle.
 
-A pulse of ``cfg_rst_n`` that is not low at a rising edge of cfg_clk has no
-effect. The memories keep their contents through either reset. Only the
-hash banks are cleared, by the sweep.
+.. list-table:: Core reset, in core_clk edges
+   :header-rows: 1
+   :widths: 25 75
 
-After core reset the hash sweep writes zero to the 128 buckets of all eight
-hash banks, one bucket a cycle, in cycles r+1 to r+128 where edge r is the
-last edge with ``core_rst_n`` low. ``s_axis_tready`` stays low until then, so
-the first beat can be accepted at edge r+129 at the earliest.
+   * - Edge
+     - Event
+   * - c
+     - The logic is not yet in reset. A beat offered with ``s_axis_tready``
+       high is taken and then discarded with the open block.
+       ``s_axis_tready`` is low from cycle c+1, and BUSY and SWEEP are 1.
+   * - c+1 to r+1
+     - The logic is reset at each of these edges. ``m_axis_tvalid`` is low
+       from cycle c+2.
+   * - r+2 to r+129
+     - The hash sweep writes zero to bucket 0 to 127 of all eight hash banks,
+       one bucket in each of cycles r+2 to r+129.
+   * - r+130
+     - ``s_axis_tready`` is high in cycle r+130 if ENABLE is 1, so the first
+       beat can be taken at edge r+130 at the earliest.
+
+.. list-table:: Cfg reset, in cfg_clk edges
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Edge
+     - Event
+   * - C
+     - The logic is not yet in reset. A transfer offered on a channel whose
+       ready is high is taken, and a response whose ready is sampled high
+       completes. ``s_axil_awready``, ``s_axil_wready``,
+       ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low
+       from the cycle after edge C. A transaction taken at C or earlier is
+       abandoned without a response.
+   * - C+1 to R+1
+     - The logic is reset at each of these edges.
+   * - R+1
+     - The three readies rise in the cycle after edge R+1, so the first
+       transfer can be taken at edge R+2.
+
+A pulse of ``cfg_rst_n`` that is not low at a rising edge of cfg_clk has no
+effect, and neither has one of ``core_rst_n`` that is low at no core_clk
+edge. The memories keep their contents through either reset. Only the hash
+banks are cleared, by the sweep.
 
 A core reset alone ends the open block and the packet being sent, without
 output. The DMA then starts a new block; beats that it resends from the
@@ -230,13 +277,7 @@ are discarded.
 
 A cfg reset alone clears ENABLE and THRESHOLD (to 4,096). The open block
 finishes and is sent, decided against the threshold held at edge n+16, and
-no new block opens until ENABLE is set again. An AXI4-Lite transaction in
-progress is abandoned without a response.
-
-No port accepts a transfer while the logic behind it is in reset:
-``s_axis_tready`` is gated by ``core_rst_n``, and ``s_axil_awready``,
-``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
-``s_axil_rvalid`` by ``cfg_rst_n``, in the same cycle.
+no new block opens until ENABLE is set again.
 
 Registers
 ---------
@@ -256,8 +297,8 @@ and ignore writes, with an OKAY response.
    * - 0x000
      - CTRL
      - RW
-     - Bit 0 ENABLE (reset 0). Bit 8 is reserved for the far-match
-       setting and reads as 0.
+     - Bit 0 ENABLE (reset 0). Bit 8 FAR_LITERALS (reset 0) in revision
+       B, reserved and read as 0 in revision A.
    * - 0x004
      - STATUS
      - RO
@@ -319,12 +360,36 @@ before the cfg_clk edge that executes the read, so the 32 bits of a read
 are always from one core_clk cycle. When the clear command and an event meet
 in the same core_clk cycle, the counter becomes 1, so no event is lost.
 
+Far literals
+~~~~~~~~~~~~
+
+FAR_LITERALS exists in revision B. When it applies to a block, every match
+of exactly four bytes at a distance greater than 256 is sent as four
+literals (specification, *Far literals*). Like every register write, a CTRL
+write takes effect at the cfg_clk edge that starts it and reads back from
+then on, and a cfg reset clears the bit.
+
+The encoder samples the bit once per block. The value held in the cycle
+that ends at edge m+8, where edge m accepts the block's second beat, applies
+to the whole block. With a source that is always valid that is nine cycles
+after the edge that accepts the first beat. A write that takes effect at
+edge m+7 or earlier applies to the block, and a later one applies from the
+next block on, so a block is never split. A cfg reset during a block leaves
+the block's sample alone.
+
+The setting changes only the codes of a compressed packet, and through them
+its length (``m_axis_tuser`` and ``m_axis_tkeep``), the RAW decision and
+OVERFLOW. The packet stays a DEFLATE stream that decodes to the same delta.
+The latency of 18 cycles, the block spacing and every handshake are those of
+revision A, and with the bit clear revision B behaves exactly as revision A
+at every port.
+
 Write transactions
 ~~~~~~~~~~~~~~~~~~
 
 The slave takes one transaction at a time. ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready`` are each high while their holding
-register is empty, so the address and data of a write may arrive in either
+``s_axil_wready`` and ``s_axil_arready`` are register outputs, each high
+while its holding register is empty and the cfg logic is out of reset, so the address and data of a write may arrive in either
 order or together. At each rising edge of cfg_clk:
 
 * A waiting write (address and data both held before the edge) starts if
@@ -337,10 +402,10 @@ order or together. At each rising edge of cfg_clk:
   low is such a register write and makes no command.
 * A literal table write or the clear command is passed to the core_clk
   domain as a command (below). ``s_axil_bvalid`` rises once the core has
-  answered, with SLVERR if the core refused a table access.
+  answered, with SLVERR if the table access failed (below).
 * A register read samples the register at the edge that starts it, and
   ``s_axil_rvalid`` rises in the next cfg_clk cycle. A table read waits for
-  the core's answer, with the entry as data, or 0 and SLVERR if refused.
+  the core's answer, with the entry as data, or 0 and SLVERR if it failed.
 * The response stays valid until ``s_axil_bready`` or ``s_axil_rready`` is
   sampled high. The next transaction can start at the edge after that.
 
@@ -351,11 +416,12 @@ A command is carried by a toggle. The cfg side inverts CMD_TOGGLE at the edge
 that starts the command, and holds the kind (table write, table read,
 clear), entry and data until the answer. The core keeps a copy of the toggle,
 loaded at every core_clk edge, and a command pulse is high in a core_clk
-cycle when the toggle and its copy differ, neither domain is in reset
-(``core_rst_n`` high in that cycle, and the cfg_clk reset not sampled at the
-last cfg_clk edge). The pulse therefore lasts exactly one core_clk cycle,
-the one after the cfg_clk edge, and a reset of either domain alone never
-makes one.
+cycle when the toggle and its copy differ and neither domain is in reset:
+the registered core reset is high in that cycle (``core_rst_n`` was sampled
+high at the edge that starts it), and the cfg logic was not reset at the
+last cfg_clk edge (``cfg_rst_n`` was sampled high at the cfg_clk edge before
+it). The pulse therefore lasts exactly one core_clk cycle, the one after the
+cfg_clk edge, and a reset of either domain alone never makes one.
 
 In the pulse cycle the core executes the command. A table access executes
 only if IDLE is 1 in that cycle and is refused otherwise. A table write
@@ -365,14 +431,17 @@ In the cycle after the pulse the core loads ACK_TOGGLE with CMD_TOGGLE, and
 the refusal flag, at its closing edge. In any other cycle in which either
 domain is in reset, the core loads ACK_TOGGLE with CMD_TOGGLE and sets the
 refusal flag for a table access (a clear is never refused). A reset in the
-cycle right after the pulse therefore leaves the command's own outcome. A
-core reset that comes later, before the cfg side has sampled the answer,
-turns the answer into SLVERR even though the table write has been made, so
-software must treat SLVERR on a table write as "entry unknown" and write it
-again. The cfg side answers at the first cfg_clk edge at which
-it samples ACK_TOGGLE equal to CMD_TOGGLE. A table access therefore takes
-two cfg_clk cycles from its start to its answer, and is refused with SLVERR
-while the core is in reset.
+cycle right after the pulse therefore leaves the command's own outcome.
+
+The cfg side answers at the first cfg_clk edge at which it samples
+ACK_TOGGLE equal to CMD_TOGGLE. A table access therefore takes two cfg_clk
+cycles from its start to its answer. It stays pending until the core
+answers, and it fails, with SLVERR (and 0 as read data), if the core refused
+it or if the registered core reset is low at any cfg_clk edge while it is
+pending, the answering edge included. A table write may have been made
+although it failed, so software must treat SLVERR on a table write as "entry
+unknown" and write it again. A table access started while the core is in
+reset always fails.
 
 Where requests meet
 -------------------
@@ -399,6 +468,9 @@ Where requests meet
      - The block finishes and is sent. No block opens while ENABLE is 0.
    * - THRESHOLD written during a block
      - The value held at edge n+16 decides.
+   * - FAR_LITERALS written during a block
+     - The value held at edge m+8, where edge m accepts the block's second
+       beat, applies to the whole block.
    * - Table access in the core_clk cycle after a core reset
      - Refused, since SWEEP (and BUSY) is 1 for 128 more cycles.
    * - ``core_rst_n`` alone

@@ -124,7 +124,7 @@ compare and never a wrong match.
 Compare slots
 ~~~~~~~~~~~~~
 
-There are ``COMPARE_SLOTS`` slots (4 in this release). A slot is free or busy.
+There are ``COMPARE_SLOTS`` slots (6 in this release). A slot is free or busy.
 At edge R(t)+3 the candidates of beat t take the free slots: the candidate of
 the lowest lane takes the free slot with the lowest index, and so on. A
 candidate that finds no free slot is dropped. Slots freed by select at the
@@ -185,7 +185,7 @@ the next:
      - The match in slot s covers all four lanes and may go on.
    * - (reserved)
      - 3
-     - Not used in revision A; kept for literals forced into the next beat.
+     - Not used. Revision B needs no code of its own (*Far literals*).
 
 The carry is NONE after core reset. Select works through beat u as follows,
 where lead(x) counts the leading ones of a bit vector:
@@ -222,6 +222,45 @@ gives at most four codes.
 
 In the cycle after the last beat's tokens, the end-of-block code takes the
 packer.
+
+Far literals
+~~~~~~~~~~~~
+
+Revision B adds the setting CTRL.FAR_LITERALS. With it set, a match of
+exactly four bytes at a distance greater than 256 goes out as the four
+literals of its bytes. Such a match costs 19 to 23 bits (the 7-bit code of
+length 4 and a distance code with 7 to 11 extra bits), while a literal table
+tuned for deltas gives the common delta bytes codes of a few bits. With
+FAR_LITERALS clear, revision B encodes exactly as revision A.
+
+Select samples FAR_LITERALS once per block, at edge R(0)+7 where it decides
+beat 0, and the sample applies to beats 1 to T. Beat 0 cannot hold a far
+match, since its distances are at most 3. A write during a block therefore
+never splits it.
+
+A far match is one that the lane walk (step 3) starts at lane k of beat u
+with r = 4 and d > 256. Every step of *Select* runs as written, and step 4
+takes the literals of a far match for its token, so the carry and the slot
+releases are those of the match and only the code places change:
+
+* k = 0: places 0 to 3 of beat u hold the literals of lanes 0 to 3 instead
+  of the match token.
+* k = 1 to 3: places k to 3 of beat u hold the literals of lanes k to 3. In
+  beat u+1 the carry SPILL k, s sends no token. Places 0 to k-1 hold the
+  literals of lanes 0 to k-1 instead, and the walk starts at lane k as
+  usual.
+
+Every byte of a far match is thus a literal in its own beat, and a beat
+still gives at most four codes. The SPILL carry already keeps lanes 0 to k-1
+of beat u+1 out of the walk, so carry code 3 stays unused. Matches of five
+bytes or more, and 4-byte matches at a distance of 256 or less, go out as in
+revision A. The hash, the slots and the carry do not see the setting, so the
+same matches are found either way.
+
+The packet length, and with it the RAW decision and OVERFLOW, follows from
+the codes as always. With DEFLATE's fixed literal codes four literals take
+32 to 36 bits, so each far match adds 9 to 17 bits, and a block close to
+4,096 bytes can overflow with the setting and fit without it.
 
 Codes
 ~~~~~
@@ -383,8 +422,22 @@ Timing alone does not make a crossing correct, because cfg_clk samples only
 every second core_clk edge. The counters therefore sit on core_clk and are
 read as stable values, and commands cross as a toggle that becomes a single
 core_clk pulse (interface, *Commands to the core*). The cfg_clk registers
-read by the core (ENABLE, THRESHOLD, TABLE_SEL, the command fields) change
-only at cfg_clk edges and are used directly.
+read by the core (ENABLE, THRESHOLD, TABLE_SEL, FAR_LITERALS, the command
+fields) change only at cfg_clk edges and are used directly.
+
+Each reset port is sampled by a reset register at its pin, and every unit
+takes the registered reset. A port drives besides only the handshake flops
+of its own interface (``s_axis_tready`` for ``core_rst_n``; the three
+AXI4-Lite readies, ``s_axil_bvalid`` and ``s_axil_rvalid`` for
+``cfg_rst_n``), whose next state is the port ANDed with the unit's own, so
+they fall at the edge that first samples the port low, together with the
+reset register. Every handshake output comes straight from a flop, and no
+input port reaches an output port through logic: chip integration can time
+every port against its own clock alone. The flow checks this on the
+synthesized netlist (``make check-port-paths``). The cfg side reads the
+registered core reset directly, as one more crossing of one core_clk
+period, to fail a table access that a core reset meets (interface,
+*Commands to the core*).
 
 Clock gates are instances of ``clock_gate`` (ICGx1_ASAP7_75t_R) with
 ``scan_en`` on the test enable. They gate the compare slots' state, the
@@ -400,7 +453,7 @@ the crossbar come next, with the eight history banks in rows along the north
 and south edges. Select and encode follow, with the four literal tables. The
 packer, the slot memories and the output register end at the east edge.
 
-Macros sit flush with the core edge and alternate R0 and MY, so that pairs
+Macros sit at the core edge and alternate R0 and MY, so that pairs
 face a shared pin channel, and the middle band is left to logic. The 84 um
 slot memories cannot stack two high in a core of this height, so they stand
 in one row across the east band, with the output logic between them and the
@@ -423,11 +476,18 @@ Routing uses M2 to M7. M8 and M9 belong to the chip's grid.
 Size and area
 ~~~~~~~~~~~~~
 
-The slot count was set after the first synthesis, at 4 slots, gave 29,646
-cells. Six slots, the largest count the plan accepts, give 36,011 cells
-(24 macros included), and each slot with its share of the crossbar costs
-about 2,700 cells, so six is the count nearest the planned 50,000 once hold
-cells are added. The core is sized from that synthesis:
+The hand-off sheet estimated about 50,000 cells. The slot count was set
+after the first synthesis, at 4 slots, gave 29,646 cells. Six slots, the
+largest count the plan accepts, give 36,011 synthesized cells (24 macros
+included), and each slot with its share of the crossbar costs about 2,700
+cells. The routed design at six slots has 39,817 cells (run ``route-4``),
+since scan, the clock trees, repair and hold buffers add about 4,000. The
+planned size is therefore corrected to about 40,000 cells. Nothing is padded
+to reach the first estimate and no function is cut (*Slot count* in the run
+records gives the derivation).
+
+The first core was sized from that synthesis, with the growth to come
+estimated:
 
 .. list-table::
    :header-rows: 1
@@ -449,12 +509,23 @@ cells are added. The core is sized from that synthesis:
    * - total
      - 17,220
 
-At 50% that asks for 34,440 um2. The core is 263.52 x 131.76 um (34,722
-um2), with a 2.16 um margin to the die on every side; both sides are whole
-multiples of 2.16 um, so they fall on the row and M4 track grids. The
-macros take 32% of the core. The hash and history rows are 33.6 and 28.0 um
-high, which leaves a middle band of 65 um between the hash rows and 76 um
-between the history rows for the lane and slot logic.
+That core, 263.52 x 131.76 um, came out at 47.6% once routed. At RTL freeze
+the outline was derived again from the as-built area of the routed design
+(run ``route-4``): 16,530 um2 of cells, taps and macros, which at 50% asks
+for 33,060 um2 of core. The core is 257.04 x 129.60 um (33,312 um2, 49.6%),
+about 2:1, with a 2.16 um margin to the die on every side, so the die is
+261.36 x 133.92 um (35,001 um2). Both core sides are whole multiples of
+2.16 um, so they fall on the row (0.27 um) and M4 track (0.048 um) grids.
+The outline leaves about 1.3% of growth in as-built area, so repair must
+not add area freely. The macros take 33% of the core. The hash and history
+rows are 33.6 and 28.0 um high, which leaves a middle band of 62 um between
+the hash rows and 74 um between the history rows for the lane and slot
+logic. The slot memories stand with their blank west edge about 10 um from
+the blank east edge of the literal tables, and the output band east of them
+is 27 um wide.
+
+Macros in the north rows stand one M4 track step (16 nm) below the core
+top, so that their pins fall on the M4 tracks.
 
 Clock trees
 ~~~~~~~~~~~
@@ -496,12 +567,53 @@ most 25% of cells, for the die's leakage budget.
 ECO provision
 ~~~~~~~~~~~~~
 
-Bit 8 of CTRL is reserved for the far-match setting of revision B, which
-turns a 4-byte match farther than 256 bytes into four literals. It reads as
-zero in revision A. Two things in revision A make that change small. Select
-already knows at a match's start whether it is exactly four bytes long,
-because every slot compares eight bytes (the beat and the next), and carry
-code 3 is kept free for literals forced into the next beat.
+Bit 8 of CTRL holds FAR_LITERALS in revision B (*Far literals*) and reads
+as zero in revision A. Revision B is made on the routed revision A database
+with spare cells, so its RTL change is written as overrides at the inputs of
+existing registers, computed from register outputs, and every other register
+and net keeps its revision A name and logic. Select already knows at a
+match's start whether it is exactly four bytes long, because every slot
+compares eight bytes (the beat and the next), and the SPILL carry already
+holds a far match's lanes of the next beat, so the carry needs no new code.
+Revision B adds two flops and changes the next state of six:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Register
+     - Clock
+     - Next state in revision B
+   * - ``u_regs.far_literals`` (new)
+     - cfg_clk
+     - CTRL bit 8 at the edge that starts a CTRL write, 0 at cfg reset. It
+       is clocked by cfg_clk itself, with its own enable, to suit a spare
+       flop on that leaf.
+   * - ``u_select.far_block`` (new)
+     - core_clk
+     - ``far_literals`` when select takes a first beat (``sel_valid`` and
+       ``sel_first``), 0 at core reset.
+   * - ``u_select.tok_kind0[1:0]``
+     - core_clk
+     - 1 (literal) where revision A loads a far token, else as in
+       revision A.
+   * - ``u_select.tok_lit[3:1]``
+     - core_clk
+     - Revision A's next state, with the lanes of a far token or a far
+       start set.
+   * - ``u_regs.rdata[8]``
+     - cfg_clk
+     - ``far_literals`` when a CTRL read loads it, else as in revision A.
+
+A far token is one that revision A loads with ``tok_kind0`` = 2 (match),
+``tok_length`` = 4 and ``tok_distance`` above 256 while ``far_block`` is
+set. Its lanes are 1 to n-1 when the registered carry is SPILL n, and 1 to 3
+otherwise. A far start is a beat (``sel_valid``, registered carry not OPEN,
+``far_block`` set) for which revision A's next carry is SPILL n, s with slot
+s at start lane n (p0 bits 1:0) and a distance above 256, and it sets lanes
+n to 3. The carry, the slot releases, ``tok_length`` and ``tok_distance``
+stay as in revision A, since encode reads length and distance only for a
+match.
 
 Spare gates (NAND, NOR, inverters, multiplexers; inputs tied, dont_touch) are
 placed in clusters around select after global placement. Spare SDFHx1 flops

@@ -28,7 +28,10 @@ every cycle. On top of that it has checks of its own taken from the
 documents: its own decoder for every compressed packet against the delta it
 saw on the input, RAW packets against the new data, a latency of exactly 18
 cycles, no packet for a discarded block, reset gating of the handshakes and
-the AXI4-Lite valid/ready rules.
+the AXI4-Lite valid/ready rules. For every command it works out the start
+edge from the handshakes and checks the answer edge, and it requires SLVERR
+for a table access during which the registered core reset is low at a
+cfg_clk edge. STATUS is judged against the cycle that the read samples.
 
 .. list-table::
    :header-rows: 1
@@ -48,39 +51,53 @@ the AXI4-Lite valid/ready rules.
        THRESHOLD at the length and one below, written on both sides of the
        deciding edge, and 0.
    * - ``first_writes``
-     - 8,858
+     - 8,856
      - Prior version all zero (text, records, logs, zero and half-random
        pages).
    * - ``tables``
-     - 15,034
+     - 14,966
      - Table reads of all four copies, registers, unmapped addresses, write
        and read together, ENABLE cleared mid-block, table accesses through
        every cycle of a block's tail, a second prefix-free literal table.
    * - ``framing``
-     - 8,946
+     - 8,944
      - Early tlast at beats 0, 1, 4 and 1,022, missing tlast with 1-beat and
        40-beat tails, good blocks after each.
    * - ``gaps``
-     - 9,562
+     - 9,548
      - Source pauses of 1 to 5 cycles, every other beat, around the first
        and last beats, 150 cycles mid-block.
    * - ``resets``
-     - 13,986
-     - Core reset alone mid-block, before a packet, during a RAW packet and
-       during the sweep; cfg reset alone mid-block; both together; a cfg
-       reset pulse between cfg_clk edges; an access in the first cycle
-       after each reset.
+     - 18,696
+     - Each reset at its minimum length: core reset alone mid-block, before
+       a packet, during a RAW packet, during the sweep and at a block's
+       first beat, with the rest of the block resent and discarded; cfg
+       reset alone mid-block; both together and staggered
+       by a cfg_clk cycle either way; a cfg reset pulse between cfg_clk
+       edges; a beat and an AXI4-Lite access in the first cycle after each
+       reset.
    * - ``reset_commands``
-     - 5,938
+     - 10,400
      - cfg reset at each cfg_clk edge of a table write, table read and
-       clear, core reset at each cycle of a table write and a clear, both
-       together, each at its minimum length.
+       clear, core reset at each cycle of the three, both together, each
+       at its minimum length. Each reset alone after an odd and an even
+       number of commands, with blocks streaming and with the core idle,
+       then counters and table entries read back (R1).
+   * - ``reset_edges``
+     - 9,470
+     - Table read and write with ``core_rst_n`` first sampled low from one
+       edge before the start to four after (R2). Beats and AW, W and AR
+       transfers at the first low sample, one edge later and the first
+       edge after the reset, responses at the first low sample with ready
+       high and low, a CTRL write that starts at that edge (R3). STATUS
+       sampled at the first low sample, one and two edges later, and in
+       the last cycle of the sweep and the first after it.
    * - ``counters``
      - 8,926
      - Events on both cfg_clk phases for all four counters, clears meeting
        events, reads at event edges.
    * - ``matches``
-     - 11,752
+     - 11,750
      - DR2 chain of back-to-back blocks, 258-byte matches, matches to the
        block end, every start and end lane, every length and distance code,
        4-byte matches farther than 256 bytes.
@@ -119,11 +136,28 @@ CI (``make function``). Their latest figures are in the README.
 Two mutants survived the first draws. One loaded TABLE_SEL on a write to
 any register, which the tables run missed because it never read TABLE_SEL
 back after writing elsewhere; the run now does, and catches it. The other
-(``rst_n`` stuck at 1 on ``xb_ask`` of slot 0) changes nothing that an
-output can see, as far as we can tell by reading the RTL: ``xb_ask`` only
-enables the clock of the slot's word registers, and those words reach a
-match vector only through ``cmp_good``, which is reset and is set only by a
-granted read, which in turn loads the words. The tool's prover did not
-settle it within its time, so it stays a listed survivor rather than a
-proved equivalent. The only branch not covered is the else arm at
-``rtl/dce_encode.sv`` line 194.
+(``rst_n`` stuck at 1 on ``xb_ask``, in slot 1, although the tool's text
+names the reset net after slot 0) changes nothing that an output can see.
+``xb_ask`` only enables the clock of the slot's word registers, and those
+words reach a match vector only through ``cmp_good``. That flag is reset and
+is set only by a read that the history granted, and such a read loads the
+words in both designs. The mutant also loads them when a reset meets a
+pending read, but nothing uses them before the next granted read overwrites
+them. The only branch not covered is the else arm at ``rtl/dce_encode.sv``
+line 194.
+
+The tool's prover did not settle the ``xb_ask`` mutant within its time, so
+``make mutant-proof`` proves it with SymbiYosys (abc pdr, unbounded). The
+mutant is built from ``rtl/dce_compare_slot.sv`` by the patch in
+``tb/formal``, which stops the run if the lines around the mutation change.
+The miter runs the slot and its mutant side by side on one history from a
+common state, and asserts that the read requests, ``busy``, ``p0``,
+``distance`` and the match vector agree in every cycle. The history's bank
+data, the other slots' requests and the age order are left free, and so is
+the clock, which passes through the clock-gate cell's model. The slot alone
+is not enough, because with ``xb_good`` free the mutant's words do reach the
+match vector. The proof passes in about 15 s. The same target runs a control
+with the reset of ``cmp_good`` removed instead, which must fail, and it does,
+with the match vectors apart at the first edge after a one-cycle reset. The
+sign-off report still counts the ``xb_ask`` mutant as a survivor, since only
+the tool's own prover can replace it.

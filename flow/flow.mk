@@ -99,19 +99,25 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/stamps/route
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_route.log $(FLOW_SCRIPTS)/detail_route.tcl
 
 # post-route repair, one mode a session: the functional constraints (scan_en free, so the shift
-# paths are repaired with them), then the shift constraints
+# paths are repaired with them), then the shift constraints. Each reads the wires' parasitics from
+# an extraction of its own.
 $(FLOW_BUILD)/stamps/repair: $(FLOW_COMMON) constraints/dce_shift.sdc $(FLOW_SCRIPTS)/repair_postroute.tcl \
-    $(FLOW_SCRIPTS)/reports.tcl
+    $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/reports.tcl
 	$(flow_digest)
 
-$(FLOW_BUILD)/5_2_func.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/stamps/repair
-	REPAIR_MODE=func REPAIR_FROM=$< REPAIR_TO=$@ $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_2_func.log \
-	  $(FLOW_SCRIPTS)/repair_postroute.tcl
+$(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb $(FLOW_BUILD)/stamps/repair
+	EXTRACT_FROM=$< EXTRACT_SPEF=$@ EXTRACT_STAGE=$* $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/$*_extract.log \
+	  $(FLOW_SCRIPTS)/extract.tcl
 
-$(FLOW_BUILD)/5_2_repair.odb: $(FLOW_BUILD)/5_2_func.odb $(FLOW_BUILD)/stamps/repair
-	REPAIR_MODE=shift REPAIR_FROM=$< REPAIR_TO=$@ FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=constraints/dce_shift.sdc \
-	  FLOW_SCRIPTS=$(FLOW_SCRIPTS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
-	  -log $(FLOW_BUILD)/logs/5_2_shift.log $(FLOW_SCRIPTS)/repair_postroute.tcl
+$(FLOW_BUILD)/5_2_func.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(FLOW_BUILD)/stamps/repair
+	REPAIR_MODE=func REPAIR_FROM=$< REPAIR_SPEF=$(FLOW_BUILD)/5_route.spef REPAIR_TO=$@ \
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_2_func.log $(FLOW_SCRIPTS)/repair_postroute.tcl
+
+$(FLOW_BUILD)/5_2_repair.odb: $(FLOW_BUILD)/5_2_func.odb $(FLOW_BUILD)/5_2_func.spef $(FLOW_BUILD)/stamps/repair
+	REPAIR_MODE=shift REPAIR_FROM=$< REPAIR_SPEF=$(FLOW_BUILD)/5_2_func.spef REPAIR_TO=$@ \
+	  FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=constraints/dce_shift.sdc FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/logs/5_2_shift.log \
+	  $(FLOW_SCRIPTS)/repair_postroute.tcl
 
 # fill, final database and GDS
 $(FLOW_BUILD)/stamps/final: $(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/reports.tcl

@@ -111,6 +111,99 @@ class Bench:
         return outputs['s_axil_rresp'], outputs['s_axil_rdata']
 
 
+def run_until(bench, cycle):
+    while bench.model.cycle < cycle:
+        bench.step()
+
+
+def to_odd(bench):
+    """Step until the next cycle is odd, the first of a cfg_clk cycle, and return its number."""
+    if bench.model.cycle % 2 == 1:
+        bench.step()
+    return bench.model.cycle + 1
+
+
+def reset_timing(check):
+    """Cycle numbers of the reset rules in the interface document, on a fresh model."""
+    bench = Bench()
+    bench.reset()
+    while bench.read(0x004)[1] != 0b001:
+        pass
+    inputs = bench.inputs
+
+    def watch(cycles, ports):
+        rows = []
+        for _ in range(cycles):
+            outputs = bench.step()
+            rows.append((bench.model.cycle, {name: outputs[name] for name in ports}))
+        return rows
+
+    # table write with core_rst_n first sampled low from S-1 to S+4
+    for offset in (-1, 0, 3, 4):
+        start = to_odd(bench) + 3
+        inputs.update(s_axil_awvalid=1, s_axil_awaddr=0x400 + 4 * 9, s_axil_wvalid=1,
+                      s_axil_wdata=0x7009C | (offset & 0xFF) << 24, s_axil_bready=1)
+        answer = None
+        for _ in range(20):
+            cycle = bench.model.cycle + 1
+            inputs['core_rst_n'] = int(cycle not in (start + offset, start + offset + 1))
+            outputs = bench.step()
+            if cycle == start - 2:
+                inputs.update(s_axil_awvalid=0, s_axil_wvalid=0)
+            if outputs['s_axil_bvalid'] and answer is None:
+                answer = (cycle - 1, outputs['s_axil_bresp'])
+        inputs['core_rst_n'] = 1
+        expected = (start + (2 if offset in (-1, 0) else 4), 0 if offset == 4 else 2)
+        check(f"table write, core reset first sampled at S{offset:+d}: answer edge and response",
+              answer == expected, f"{answer} against {expected}")
+        bench.run(140)
+        while bench.read(0x004)[1] != 0b001:
+            pass
+
+    # STATUS sampled in the cycle after the first low sample
+    first = to_odd(bench)
+    inputs.update(s_axil_arvalid=1, s_axil_araddr=0x004, s_axil_rready=1)
+    data = None
+    for _ in range(8):
+        cycle = bench.model.cycle + 1
+        inputs['core_rst_n'] = int(cycle not in (first + 2, first + 3))
+        outputs = bench.step()
+        if cycle == first + 1:
+            inputs['s_axil_arvalid'] = 0
+        if outputs['s_axil_rvalid'] and data is None:
+            data = outputs['s_axil_rdata']
+    inputs['core_rst_n'] = 1
+    check('STATUS sampled in cycle c+1 reads BUSY and SWEEP', data == 0b110, str(data))
+    bench.run(140)
+
+    # core reset against a waiting beat, with ENABLE set
+    check('ENABLE write for the reset timing', bench.write(0x000, 1) == 0)
+    bench.run(40)
+    c = to_odd(bench)
+    r = c + 1
+    inputs['core_rst_n'] = 0
+    rows = watch(2, ('s_axis_tready',))
+    inputs['core_rst_n'] = 1
+    bench.queue_block(bytes(4096), bytes(4096), beats=2)
+    taken = len(bench.first_accepts)
+    rows += watch(140, ('s_axis_tready',))
+    ready = [cycle for cycle, values in rows if values['s_axis_tready']]
+    check('s_axis_tready high in c, low from c+1 to r+129, first beat taken at r+130',
+          ready[:2] == [c, r + 130] and bench.first_accepts[taken:] == [r + 130],
+          f"c = {c}, high in {ready[:3]}, taken {bench.first_accepts[taken:]}")
+
+    # cfg reset at one cfg_clk edge C
+    to_odd(bench)
+    inputs['cfg_rst_n'] = 0
+    rows = watch(2, ('s_axil_awready', 's_axil_arready'))
+    inputs['cfg_rst_n'] = 1
+    rows += watch(4, ('s_axil_awready', 's_axil_arready'))
+    big_c = rows[1][0]
+    levels = [(values['s_axil_awready'], values['s_axil_arready']) for _, values in rows]
+    check('AXI4-Lite readies low after C and high again after C+1 (cfg_clk)',
+          levels == [(1, 1), (1, 1), (0, 0), (0, 0), (1, 1), (1, 1)], f"C = {big_c}, {levels}")
+
+
 def short_zero_table():
     """Byte 0 gets a 2-bit code, the others 9-bit codes, all clear of the fixed length codes."""
     codes = ['01']
@@ -252,6 +345,8 @@ def main():
     check('STATUS enabled, not busy', bench.read(0x004) == (0, 0))
     check('stream checks', not bench.errors, '; '.join(bench.errors[:3]))
     check('model state known', bench.model.poison_reason is None, str(bench.model.poison_reason))
+
+    reset_timing(check)
 
     elapsed = time.time() - started
     for name, length, note in ratios:

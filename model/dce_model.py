@@ -117,10 +117,15 @@ class DceModel:
         self.table = [None] * 256
         self.literal_codes = [None] * 256
 
+        # reset registers at the pins, holding the last sample of each port
+        self.core_port = None
+        self.cfg_port = None
+
         # cross-domain registers that no reset clears directly
         self.command_copy = None
         self.ack_toggle = None
         self.ack_refused = None
+        self.reset_hit = False
         self.pulse_previous = False
         self.pulse_refused = False
         self.table_rdata = None
@@ -170,6 +175,7 @@ class DceModel:
         self.threshold = THRESHOLD_RESET
         self.table_sel = 0
         self.command_toggle = 0
+        self.reset_hit = False
         self.command_kind = COMMAND_NONE
         self.command_index = 0
         self.command_data = 0
@@ -224,6 +230,11 @@ class DceModel:
         return int(not enable)
 
     def status(self):
+        # BUSY and SWEEP include the cycles in which the registered core reset is low
+        if self.core_port is None:
+            return None
+        if not self.core_port:
+            return 0b110
         if not self.core_known:
             return None
         idle = self.idle(self.enable)
@@ -236,29 +247,25 @@ class DceModel:
     def step(self, inputs):
         self.cycle += 1
         get = inputs.get
-        core_run = bool(get('core_rst_n', 0))
-        cfg_run = bool(get('cfg_rst_n', 0))
+        core_port = bool(get('core_rst_n', 0))
+        cfg_port = bool(get('cfg_rst_n', 0))
+        outputs = self._outputs()
 
-        if not self.core_known:
-            self.tready = None
-        elif not core_run or self.gap or self.sweep_left:
-            self.tready = 0
-        elif self.block_open or self.dropping:
-            self.tready = 1
-        else:
-            self.tready = self.enable
-        outputs = self._outputs(cfg_run)
-
+        # The core runs on the registered reset, which holds the port's sample from the last
+        # edge, so the cfg side sees that value at a shared edge.
+        core_run = self.core_port
         cfg_view = (self.command_toggle, self.command_kind, self.command_index,
                     self.command_data, self.enable, self.threshold, self.cfg_reset_sampled)
         if self.cycle % 2 == 0:
-            self._cfg_edge(inputs, cfg_run)
+            self._cfg_edge(inputs, cfg_port, core_run)
         self._core_edge(inputs, core_run, cfg_view)
+        self.core_port = core_port
+        self.tready = self._next_tready(core_port, cfg_view[4])
         if not self.both_reset and self.core_reset_seen and self.cfg_reset_seen:
             self.both_reset = True
         return outputs
 
-    def _outputs(self, cfg_run):
+    def _outputs(self):
         outputs = dict.fromkeys(OUTPUT_PORTS)
         if not self.both_reset:
             return outputs
@@ -276,8 +283,9 @@ class DceModel:
                                m_axis_tuser=packet.user,
                                m_axis_tdata=packet.beats[self.packet_index])
 
+        # the handshake flops take the port's sample at the last cfg_clk edge
         if self.cfg_known:
-            if cfg_run:
+            if self.cfg_port:
                 outputs.update(s_axil_awready=int(not self.aw_full),
                                s_axil_wready=int(not self.w_full),
                                s_axil_arready=int(not self.ar_full),
@@ -291,7 +299,13 @@ class DceModel:
 
     # cfg_clk edge: AXI4-Lite slave, registers, command toggle
 
-    def _cfg_edge(self, inputs, cfg_run):
+    def _cfg_edge(self, inputs, cfg_port, core_run):
+        cfg_run = self.cfg_port
+        self.cfg_port = cfg_port
+        if cfg_run is None:
+            self._poison_cfg(None)
+            self.cfg_reset_sampled = None
+            return
         if not cfg_run:
             self._clear_cfg()
             self.cfg_reset_sampled = True
@@ -301,6 +315,13 @@ class DceModel:
         if not self.cfg_known:
             return
         get = inputs.get
+
+        # a table access fails once the registered core reset is low at an edge while it waits
+        if self.waiting_ack and self.reset_hit is not True:
+            if core_run is None:
+                self.reset_hit = None
+            elif not core_run:
+                self.reset_hit = True
         aw_full = self.aw_full
         w_full = self.w_full
         ar_full = self.ar_full
@@ -321,6 +342,8 @@ class DceModel:
             elif self.ack_toggle == self.command_toggle:
                 self.waiting_ack = False
                 refused = self.ack_refused
+                if self.command_kind != COMMAND_CLEAR and self.reset_hit is not False:
+                    refused = True if self.reset_hit else (True if refused else None)
                 response = None if refused is None else (SLVERR if refused else OKAY)
                 if self.command_kind == COMMAND_TABLE_READ:
                     self.rvalid = 1
@@ -356,6 +379,7 @@ class DceModel:
             self.ar_addr = get('s_axil_araddr', 0)
 
     def _start_command(self, kind, index, data):
+        self.reset_hit = False
         self.command_toggle ^= 1
         self.command_kind = kind
         self.command_index = index
@@ -410,7 +434,9 @@ class DceModel:
 
         # command pulse and answer
         pulse = False
-        if core_run and cfg_in_reset is not True:
+        if core_run is None:
+            pulse = None
+        elif core_run and cfg_in_reset is not True:
             if toggle is None or self.command_copy is None or cfg_in_reset is None:
                 # the toggle only moves at cfg_clk edges, so only odd cycles can pulse
                 if edge % 2 == 1:
@@ -418,7 +444,7 @@ class DceModel:
             else:
                 pulse = toggle != self.command_copy
         in_reset = not core_run or cfg_in_reset is not False
-        if self.pulse_previous is None:
+        if self.pulse_previous is None or core_run is None:
             self.ack_toggle = None
             self.ack_refused = None
         elif self.pulse_previous:
@@ -432,6 +458,10 @@ class DceModel:
                 self.ack_refused = kind in (COMMAND_TABLE_WRITE, COMMAND_TABLE_READ)
         self.command_copy = toggle
 
+        if core_run is None:
+            self.pulse_previous = None
+            self._poison_core(None)
+            return
         if not core_run:
             self.pulse_previous = False
             self._clear_core()
@@ -486,6 +516,19 @@ class DceModel:
                 counters[i] = events[i]
             elif events[i]:
                 counters[i] = (counters[i] + 1) & MASK32
+
+    def _next_tready(self, core_port, enable):
+        # s_axis_tready is a flop: the port's sample ANDed with the ready of the next cycle,
+        # which takes ENABLE as held before this edge
+        if not core_port:
+            return 0
+        if not self.core_known:
+            return None
+        if self.gap or self.sweep_left:
+            return 0
+        if self.block_open or self.dropping:
+            return 1
+        return enable
 
     def _input_edge(self, inputs, edge):
         if self.gap:

@@ -60,8 +60,10 @@ module dce_regs_core
   logic [3:0][31:0] counts;
 
   // Status
-  assign status_sweep = sweeping;
-  assign status_busy = input_busy | sweeping | out_active;
+  // The units are reset one edge after the port is first sampled low, so the registered reset
+  // itself marks the first cycle of a core reset.
+  assign status_sweep = !rst_n | sweeping;
+  assign status_busy = !rst_n | input_busy | sweeping | out_active;
   assign status_idle = !status_busy && !enable;
 
   // Command pulse

@@ -209,6 +209,7 @@ module dce_tb;
   // Ports of the previous cycle
 
   logic        prev_core_rst_n;
+  logic        prev2_core_rst_n;
   logic        prev_cfg_rst_n;
   logic        prev_tvalid;
   logic        prev_tready;
@@ -237,6 +238,16 @@ module dce_tb;
   bit      core_known;
   bit      cfg_known;
   longint  last_core_reset;
+  longint  last_cfg_reset;
+
+  // Each reset port is sampled by a register at its pin. cfg_sample holds cfg_rst_n as sampled
+  // at the last cfg_clk edge, which is the registered cfg reset at the next one.
+  logic    cfg_sample;
+  longint  last_response_edge;
+  longint  b_answer_edge;
+  longint  b_floor;
+  longint  r_answer_edge;
+  longint  r_floor;
   longint  sweep_end;
   longint  gap_end;
 
@@ -294,6 +305,7 @@ module dce_tb;
   bit      history_sweep[HISTORY];
   int      history_enable[HISTORY];
   int      history_threshold[HISTORY];
+  logic    history_core_port[HISTORY];
 
   // Requests held by the slave
   logic [11:0] aw_queue[$];
@@ -310,9 +322,10 @@ module dce_tb;
   // FRAMING_ERRORS, LENGTH_ERRORS) is known as a range.
   longint  count_low[4];
   longint  count_high[4];
+  longint  count_high_reset[4];
   longint  count_low_delayed[2][4];
   longint  clear_events[4];
-  bit      clear_pending;
+  int      clear_pending;
   int      clear_number;
 
   // DEFLATE symbol tables
@@ -610,7 +623,7 @@ module dce_tb;
   task automatic count_event(input int index);
     count_low[index] = count_low[index] + 1;
     count_high[index] = count_high[index] + 1;
-    if (clear_pending) begin
+    if (clear_pending != 0) begin
       clear_events[index] = clear_events[index] + 1;
     end
   endtask
@@ -621,9 +634,17 @@ module dce_tb;
       count_low_delayed[0][i] = 0;
       count_low_delayed[1][i] = 0;
       count_high[i] = clear_events[i];
-      clear_events[i] = 0;
     end
-    clear_pending = 1'b0;
+
+    // With another clear held, its events are counted from the earlier capture, which bounds them.
+    if (clear_pending != 0) begin
+      clear_pending = clear_pending - 1;
+    end
+    if (clear_pending == 0) begin
+      for (int i = 0; i < 4; i++) begin
+        clear_events[i] = 0;
+      end
+    end
     clear_number = clear_number + 1;
   endtask
 
@@ -690,12 +711,12 @@ module dce_tb;
       threshold_pending = 1'b1;
     end
     if (register == ADDR_COMMAND && data[0]) begin
-      if (!clear_pending) begin
+      if (clear_pending == 0) begin
         for (int i = 0; i < 4; i++) begin
           clear_events[i] = 0;
         end
       end
-      clear_pending = 1'b1;
+      clear_pending = clear_pending + 1;
       clear_number = clear_number + 1;
     end
   endtask
@@ -734,7 +755,9 @@ module dce_tb;
           fail($sformatf("%s returns %0h, expected %0h", name, data, enable_state));
         end
       end
-      ADDR_STATUS: check_status(captured, data);
+      ADDR_STATUS: begin
+        // judged against the cycle it samples, with its answer edge
+      end
       ADDR_THRESHOLD: begin
         if (!threshold_pending && data != 32'(threshold_value)) begin
           fail($sformatf("%s returns %0h, expected %0h", name, data, threshold_value));
@@ -747,9 +770,14 @@ module dce_tb;
       end
       12'h020, 12'h024, 12'h028, 12'h02C: begin
         int index = int'(register[3:2]);
-        longint floor_value = clears == clear_number && !clear_pending ? low[index] : 0;
-        if (longint'(data) < floor_value || longint'(data) > count_high[index]) begin
-          fail($sformatf("%s returns %0d, expected %0d to %0d", name, data, floor_value, count_high[index]));
+        longint floor_value = clears == clear_number && clear_pending == 0 ? low[index] : 0;
+        longint ceiling = count_high[index];
+        // a core reset after the capture may come before or after the sampled cycle
+        if (last_core_reset >= captured && count_high_reset[index] > ceiling) begin
+          ceiling = count_high_reset[index];
+        end
+        if (longint'(data) < floor_value || longint'(data) > ceiling) begin
+          fail($sformatf("%s returns %0d, expected %0d to %0d", name, data, floor_value, ceiling));
         end
       end
       default: begin
@@ -783,7 +811,7 @@ module dce_tb;
     end
   endtask
 
-  task automatic check_status(input longint captured, input logic [31:0] data);
+  task automatic check_status(input longint first, input longint last, input logic [31:0] data);
     bit all_busy = 1'b1;
     bit all_idle = 1'b1;
     bit all_sweep = 1'b1;
@@ -796,22 +824,54 @@ module dce_tb;
     if (data[2] && !data[1]) begin
       fail("STATUS has SWEEP without BUSY");
     end
-    if (cycle - captured >= HISTORY_SPAN) begin
+    if (cycle - first >= HISTORY_SPAN) begin
       return;
     end
-    for (longint c = captured; c <= cycle; c++) begin
+    for (longint c = first; c <= last; c++) begin
       all_busy = all_busy & history_busy[history_at(c)];
       all_idle = all_idle & history_idle[history_at(c)];
       all_sweep = all_sweep & history_sweep[history_at(c)];
     end
     if (all_busy && !data[1]) begin
-      fail($sformatf("STATUS reads %0h while the core is busy", data));
+      fail($sformatf("STATUS reads %0h, sampled in cycle %0d while the core is busy", data, last));
     end
     if (all_idle && data != 1) begin
-      fail($sformatf("STATUS reads %0h while the core is idle and disabled", data));
+      fail($sformatf("STATUS reads %0h, sampled in cycle %0d while the core is idle and disabled", data, last));
     end
     if (all_sweep && !data[2]) begin
-      fail($sformatf("STATUS reads %0h during the hash sweep", data));
+      fail($sformatf("STATUS reads %0h, sampled in cycle %0d during core reset or the hash sweep", data, last));
+    end
+  endtask
+
+  // Command timing
+  // A command starts at the first cfg_clk edge at which its request is held and the slave is free.
+  // The core answers it two cfg_clk cycles later, or one when core_rst_n was low in the cycle that
+  // ends at the start edge. A table access fails when the registered core reset is low at a
+  // cfg_clk edge from its start to its answer.
+  task automatic check_command(input string what, input bit table_access, input longint captured,
+                               input longint floor_edge, input longint answer_edge, input logic [1:0] response);
+    longint start = captured + 2 > floor_edge ? captured + 2 : floor_edge;
+    longint due;
+    bit hit = 1'b0;
+    if (cycle - start >= HISTORY_SPAN) begin
+      return;
+    end
+    if (answer_edge < start) begin
+      fail($sformatf("%s answered at edge %0d, before its start at edge %0d", what, answer_edge, start));
+      return;
+    end
+    due = history_core_port[history_at(start)] === 1'b0 ? start + 2 : start + 4;
+    if (answer_edge != due) begin
+      fail($sformatf("%s started at edge %0d is answered at edge %0d, expected %0d", what, start, answer_edge, due));
+    end
+    for (longint e = start; e <= answer_edge; e += 2) begin
+      if (history_core_port[history_at(e - 1)] === 1'b0) begin
+        hit = 1'b1;
+      end
+    end
+    if (table_access && hit && response != SLVERR) begin
+      fail($sformatf("%s started at edge %0d and answered at edge %0d with %0d, expected SLVERR for the core reset between",
+                     what, start, answer_edge, response));
     end
   endtask
 
@@ -819,23 +879,31 @@ module dce_tb;
 
   task automatic check_cycle();
     bit cfg_edge = cycle % 2 == 0;
-    bit core_reset = core_rst_n === 1'b0;
-    bit cfg_reset = cfg_edge && cfg_rst_n === 1'b0;
+    bit core_reset = prev_core_rst_n === 1'b0;
+    bit cfg_reset = cfg_edge && cfg_sample === 1'b0;
     bit armed = core_known && cfg_known;
     bit accepted;
     int slot_index = history_at(cycle);
 
     // Reset gating
-    if (armed && core_rst_n === 1'b0 && s_axis_tready !== 1'b0) begin
-      fail("s_axis_tready is high while core_rst_n is low");
+    // The handshake flops fall at the edge that samples their reset port low, and the logic is
+    // reset at the edges after that, so m_axis_tvalid falls one edge later.
+    if (armed && prev_core_rst_n === 1'b0 && s_axis_tready !== 1'b0) begin
+      fail("s_axis_tready is high in the cycle after an edge that samples core_rst_n low");
     end
-    if (armed && cfg_rst_n === 1'b0 && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 ||
+    if (armed && cfg_sample === 1'b0 && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 ||
         s_axil_arready !== 1'b0 || s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)) begin
-      fail("an AXI4-Lite ready or response valid is high while cfg_rst_n is low");
+      fail("an AXI4-Lite ready or response valid is high after a cfg_clk edge that samples cfg_rst_n low");
     end
-    if (armed && prev_core_rst_n === 1'b0 && m_axis_tvalid !== 1'b0) begin
+    if (armed && cfg_sample === 1'b1 && last_cfg_reset >= cycle - 2 && (s_axil_awready !== 1'b1 ||
+        s_axil_wready !== 1'b1 || s_axil_arready !== 1'b1 || s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)) begin
+      fail($sformatf("the AXI4-Lite readies are not high and the responses low after the cfg reset edge in cycle %0d",
+                     last_cfg_reset));
+    end
+    if (armed && prev2_core_rst_n === 1'b0 && m_axis_tvalid !== 1'b0) begin
       fail("m_axis_tvalid is high in the cycle after a core reset edge");
     end
+    history_core_port[slot_index] = core_rst_n;
 
     // Input stream rules
     if (armed && s_axis_tready === 1'b1 && cycle <= sweep_end) begin
@@ -843,6 +911,10 @@ module dce_tb;
     end
     if (armed && s_axis_tready === 1'b1 && cycle <= gap_end) begin
       fail($sformatf("s_axis_tready is high within %0d cycles of the last beat of a block", GAP_CYCLES));
+    end
+    if (armed && cycle == sweep_end + 1 && prev_core_rst_n === 1'b1 && input_state == 0 && cycle > gap_end &&
+        history_enable[history_at(cycle - 1)] == 1 && s_axis_tready !== 1'b1) begin
+      fail($sformatf("s_axis_tready is low in the first cycle after the hash sweep that ends in cycle %0d", sweep_end));
     end
     if (armed && prev_core_rst_n === 1'b1 && core_rst_n === 1'b1 && prev_tvalid === 1'b1 &&
         prev_tready !== 1'b1 && (s_axis_tvalid !== 1'b1 || s_axis_tdata !== prev_tdata ||
@@ -853,13 +925,14 @@ module dce_tb;
     // Cycle history
     history_enable[slot_index] = enable_pending || !cfg_known ? 2 : enable_state;
     history_threshold[slot_index] = threshold_pending || !cfg_known ? -1 : threshold_value;
-    history_sweep[slot_index] = core_known && cycle > last_core_reset && cycle <= sweep_end - 1;
-    history_busy[slot_index] = core_known && (core_rst_n === 1'b0 ||
+    history_sweep[slot_index] = core_known && (prev_core_rst_n === 1'b0 ||
+        (cycle > last_core_reset && cycle <= sweep_end - 1));
+    history_busy[slot_index] = core_known && (prev_core_rst_n === 1'b0 ||
         (cycle > last_core_reset && cycle <= sweep_end - 1) ||
         (input_state != 0 && cycle >= block_first_cycle + 2) ||
         (cycle >= last_block_end + 2 && cycle <= last_block_end + LATENCY_CYCLES - 1) ||
         (packet_open && m_axis_tvalid === 1'b1 && prev_m_tvalid === 1'b1));
-    history_idle[slot_index] = core_known && cfg_known && core_rst_n === 1'b1 && prev_core_rst_n === 1'b1 &&
+    history_idle[slot_index] = core_known && cfg_known && prev_core_rst_n === 1'b1 && prev2_core_rst_n === 1'b1 &&
         cycle > sweep_end + 2 && input_state == 0 && cycle > last_block_end + LATENCY_CYCLES + 2 &&
         cycle >= quiet_from &&
         expect_cycle.size() == 0 && !packet_open && m_axis_tvalid === 1'b0 && prev_m_tvalid === 1'b0 &&
@@ -867,8 +940,8 @@ module dce_tb;
         history_enable[history_at(cycle + HISTORY_SPAN - 2)] == 0;
 
     // Accepted input beat
-    accepted = armed && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && !core_reset;
-    if (!(s_axis_tvalid === 1'b1) && !core_reset) begin
+    accepted = armed && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+    if (!(s_axis_tvalid === 1'b1)) begin
       source_steady = 1'b0;
     end
     if (accepted) begin
@@ -876,7 +949,7 @@ module dce_tb;
     end
 
     // Output stream
-    if (armed && !core_reset) begin
+    if (armed) begin
       if (m_axis_tvalid === 1'b1) begin
         output_beat();
       end else if (packet_open) begin
@@ -902,6 +975,10 @@ module dce_tb;
 
     // Resets acting at this edge
     if (core_reset) begin
+      // the counts held before the first reset edge of a run can still be read
+      if (last_core_reset != cycle - 1) begin
+        count_high_reset = count_high;
+      end
       core_known = 1'b1;
       last_core_reset = cycle;
       sweep_end = cycle + SWEEP_CYCLES;
@@ -922,14 +999,18 @@ module dce_tb;
     end
     if (cfg_reset) begin
       cfg_known = 1'b1;
+      last_cfg_reset = cycle;
       axil_reset();
+    end
+    if (cfg_edge) begin
+      cfg_sample = cfg_rst_n;
     end
   endtask
 
   task automatic input_beat_accepted();
     if (input_state == 0) begin
-      if (history_enable[history_at(cycle)] == 0) begin
-        fail("a block opens while CTRL.ENABLE is 0");
+      if (history_enable[history_at(cycle - 1)] == 0) begin
+        fail("a block opens although CTRL.ENABLE was 0 in the cycle before");
       end
       if (source_steady && previous_first_cycle > 0 &&
           cycle - previous_first_cycle > longint'(block_cycles_figure)) begin
@@ -976,10 +1057,11 @@ module dce_tb;
 
   task automatic check_axil();
     bit cfg_edge = cycle % 2 == 0;
-    bit running = cfg_rst_n === 1'b1;
+    bit settled = prev_cfg_rst_n === 1'b1 && last_cfg_reset != cycle - 1;
 
-    // Cycles 2j+1 and 2j+2 lie in one cfg_clk cycle, so nothing on cfg_clk changes between them.
-    if (cfg_edge && prev_cfg_rst_n === 1'b1 && running &&
+    // Cycles 2j+1 and 2j+2 lie in one cfg_clk cycle, and every AXI4-Lite output is a register, so
+    // nothing changes between them, in reset or not.
+    if (cfg_edge &&
         (s_axil_awready !== prev_awready || s_axil_wready !== prev_wready || s_axil_arready !== prev_arready ||
          s_axil_bvalid !== prev_bvalid || s_axil_rvalid !== prev_rvalid ||
          (s_axil_bvalid === 1'b1 && s_axil_bresp !== prev_bresp) ||
@@ -991,8 +1073,8 @@ module dce_tb;
       fail("stimulus: an AXI4-Lite input changes between cfg_clk edges");
     end
 
-    // Valid held until ready
-    if (!cfg_edge && prev_cfg_rst_n === 1'b1 && running) begin
+    // Valid held until ready, unless the edge between sampled cfg_rst_n low or reset the slave
+    if (!cfg_edge && settled) begin
       if (prev_bvalid === 1'b1 && prev_bready !== 1'b1 && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== prev_bresp)) begin
         fail("s_axil_bvalid or s_axil_bresp changes before s_axil_bready");
       end
@@ -1010,16 +1092,38 @@ module dce_tb;
         fail("stimulus: s_axil_arvalid or s_axil_araddr changes before s_axil_arready");
       end
     end
-    if (!cfg_edge || !running) begin
+    // Answer edges
+    // A response rises in the cfg_clk cycle after the edge that answers, and the transaction
+    // started no earlier than the edge after the previous response was taken.
+    if (!cfg_edge && s_axil_bvalid === 1'b1 && prev_bvalid !== 1'b1) begin
+      b_answer_edge = cycle - 1;
+      b_floor = last_response_edge + 2;
+    end
+    if (!cfg_edge && s_axil_rvalid === 1'b1 && prev_rvalid !== 1'b1) begin
+      r_answer_edge = cycle - 1;
+      r_floor = last_response_edge + 2;
+    end
+    if (!cfg_edge) begin
       return;
     end
 
     // Responses at this edge
     if (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1) begin
+      last_response_edge = cycle;
       if (aw_queue.size() == 0 || w_queue.size() == 0) begin
         fail("write response with no write address and data taken");
       end else begin
         longint captured = aw_cycle[0] > w_cycle[0] ? aw_cycle[0] : w_cycle[0];
+        logic [11:0] register = {aw_queue[0][11:2], 2'b00};
+        if (register >= 12'h400 && register <= 12'h7FC) begin
+          check_command($sformatf("table write to 0x%03h", aw_queue[0]), 1'b1, captured, b_floor, b_answer_edge,
+                        s_axil_bresp);
+        end else if (register == ADDR_COMMAND && w_queue[0][0]) begin
+          check_command("counter clear", 1'b0, captured, b_floor, b_answer_edge, s_axil_bresp);
+        end else if (b_answer_edge != (captured + 2 > b_floor ? captured + 2 : b_floor)) begin
+          fail($sformatf("write to 0x%03h answered at edge %0d, expected %0d", aw_queue[0], b_answer_edge,
+                         captured + 2 > b_floor ? captured + 2 : b_floor));
+        end
         write_answered(aw_queue[0], w_queue[0], s_axil_bresp, captured);
         void'(aw_queue.pop_front());
         void'(aw_cycle.pop_front());
@@ -1028,9 +1132,20 @@ module dce_tb;
       end
     end
     if (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1) begin
+      last_response_edge = cycle;
       if (ar_queue.size() == 0) begin
         fail("read response with no read address taken");
       end else begin
+        logic [11:0] register = {ar_queue[0][11:2], 2'b00};
+        longint start = ar_cycle[0] + 2 > r_floor ? ar_cycle[0] + 2 : r_floor;
+        if (register >= 12'h400 && register <= 12'h7FC) begin
+          check_command($sformatf("table read of 0x%03h", ar_queue[0]), 1'b1, ar_cycle[0], r_floor, r_answer_edge,
+                        s_axil_rresp);
+        end else if (r_answer_edge != start) begin
+          fail($sformatf("read of 0x%03h answered at edge %0d, expected %0d", ar_queue[0], r_answer_edge, start));
+        end else if (register == ADDR_STATUS) begin
+          check_status(start, start, s_axil_rdata);
+        end
         if (aw_queue.size() != 0 && w_queue.size() != 0 && aw_cycle[0] <= ar_cycle[0] && w_cycle[0] <= ar_cycle[0]) begin
           fail($sformatf("read of 0x%03h answered before the write to 0x%03h that was held first", ar_queue[0],
                          aw_queue[0]));
@@ -1080,14 +1195,14 @@ module dce_tb;
         end
       end
     end
-    if (clear_pending) begin
+    if (clear_pending != 0) begin
       for (int i = 0; i < 4; i++) begin
         count_low[i] = 0;
         clear_events[i] = 0;
         count_low_delayed[0][i] = 0;
         count_low_delayed[1][i] = 0;
       end
-      clear_pending = 1'b0;
+      clear_pending = 0;
       clear_number = clear_number + 1;
     end
     aw_queue.delete();
@@ -1106,6 +1221,7 @@ module dce_tb;
   endtask
 
   task automatic remember_ports();
+    prev2_core_rst_n = prev_core_rst_n;
     prev_core_rst_n = core_rst_n;
     prev_cfg_rst_n = cfg_rst_n;
     prev_tvalid = s_axis_tvalid;
@@ -1138,6 +1254,13 @@ module dce_tb;
     core_known = 1'b0;
     cfg_known = 1'b0;
     last_core_reset = 0;
+    last_cfg_reset = -100;
+    cfg_sample = 1'b1;
+    last_response_edge = -100;
+    b_answer_edge = -100;
+    b_floor = -100;
+    r_answer_edge = -100;
+    r_floor = -100;
     sweep_end = 0;
     gap_end = 0;
     input_state = 0;
@@ -1167,7 +1290,7 @@ module dce_tb;
     threshold_pending = 1'b0;
     table_sel = 0;
     codes_stale = 1'b1;
-    clear_pending = 1'b0;
+    clear_pending = 0;
     clear_number = 0;
     for (int i = 0; i < 256; i++) begin
       table_value[i] = 0;
@@ -1181,10 +1304,12 @@ module dce_tb;
       history_sweep[i] = 1'b0;
       history_enable[i] = 2;
       history_threshold[i] = -1;
+      history_core_port[i] = 1'b1;
     end
     for (int i = 0; i < 4; i++) begin
       count_low[i] = 0;
       count_high[i] = 0;
+      count_high_reset[i] = 0;
       clear_events[i] = 0;
       count_low_delayed[0][i] = 0;
       count_low_delayed[1][i] = 0;
@@ -1201,6 +1326,7 @@ module dce_tb;
     ar_low.delete();
     ar_clears.delete();
     prev_core_rst_n = 1'b1;
+    prev2_core_rst_n = 1'b1;
     prev_cfg_rst_n = 1'b1;
     prev_tvalid = 1'b0;
     prev_tready = 1'b0;
@@ -1366,6 +1492,9 @@ module dce_tb;
     end
     if (errors == 0 && packet_open) begin
       fail("the run ends within a packet");
+    end
+    if (errors == 0 && (aw_queue.size() != 0 || w_queue.size() != 0 || ar_queue.size() != 0)) begin
+      fail("the run ends with an AXI4-Lite transaction taken and never answered");
     end
     if (cycle == 0) begin
       fail($sformatf("%s holds no cycles", path));

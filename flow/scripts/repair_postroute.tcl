@@ -35,17 +35,11 @@ foreach inst [$block getInsts] {
   dict set nets_before [$inst getName] [cell_nets $inst]
 }
 
-# parasitics of the routed wires
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::build/$name.spef
-  }
+# Parasitics of the routed wires come from a session of their own, since extraction rewrites the
+# wires and the router then takes every net for unrouted.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(REPAIR_SPEF)
 }
-
-extract 5_2_${mode}_before
 set ::clock_tree_built 1
 read_constraints
 set_max_fanout 24 [current_design]
@@ -117,8 +111,3 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 write_db $target_db
-
-extract 5_2_${mode}_after
-slack_summary after
-set report_stage 5_2_$mode
-source $scripts/reports.tcl

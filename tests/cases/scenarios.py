@@ -688,16 +688,16 @@ class Harness:
         def out(name):
             return previous.get(name) or 0
 
+        # Each reset port is registered at its pin, so the logic is reset at the edge after
+        # one that samples the port low. The handshakes follow the port at once.
         driven = self.driven
-        core_reset = driven["core_rst_n"] == 0
-        cfg_reset = cycle % 2 == 0 and driven["cfg_rst_n"] == 0
-        if core_reset:
-            self.packet = None
-        self.source.edge(cycle, driven["s_axis_tvalid"] and out("s_axis_tready") and not core_reset)
+        core_reset = cycle - 1 in self.core_low
+        cfg_reset = cycle % 2 == 0 and cycle - 2 in self.cfg_low
+        self.source.edge(cycle, driven["s_axis_tvalid"] and out("s_axis_tready"))
         if cycle % 2 == 0:
             self.master.edge(cycle, out, cfg_reset)
 
-        if out("m_axis_tvalid") and not core_reset:
+        if out("m_axis_tvalid"):
             if self.packet is None:
                 self.packet = dict(first_cycle=cycle, tuser=out("m_axis_tuser"), data=bytearray())
                 self.starts.append(self.packet)
@@ -710,6 +710,8 @@ class Harness:
                 packet["overflow"] = (packet["tuser"] >> 14) & 1
                 self.packets.append(packet)
                 self.packet = None
+        if core_reset:
+            self.packet = None
 
     def _advance(self):
         while not self.finished:
@@ -755,7 +757,8 @@ class Harness:
         self.master.queue.append(op)
         return op
 
-    def reset_core(self, length=1, at=None):
+    def reset_core(self, length=2, at=None):
+        """Hold core_rst_n low for length cycles, two being the minimum."""
         start = self.cycle if at is None else at
         self.core_low.update(range(start, start + length))
 
@@ -798,6 +801,14 @@ class Harness:
     def drain_master(self):
         yield lambda: self.master.idle()
 
+    def wait_idle(self):
+        """Read STATUS until it shows IDLE."""
+        while True:
+            op = yield from self.access("r", STATUS)
+            if op.rdata == 1:
+                return
+            yield 16
+
     def program_table(self, table, entries=None):
         """Write the entries, again as long as they are refused (the sweep refuses them)."""
         pending = list(range(256) if entries is None else entries)
@@ -820,9 +831,9 @@ class Harness:
                     raise RuntimeError("run %s: literal 0x%02x has no table entry" % (self.name, b))
 
     def start(self, table=FIXED_TABLE, entries=None):
-        """Both resets for four cycles, then the literal table."""
-        self.reset_core(4, at=1)
-        self.reset_cfg(4, at=1)
+        """Both resets at their minimum length, then the literal table."""
+        self.reset_core(2, at=1)
+        self.reset_cfg(2, at=1)
         yield 4
         yield from self.program_table(table, entries)
 
@@ -1133,22 +1144,30 @@ def run_resets(h):
         h.covers(block)
         return block
 
-    def core_reset(length=1):
-        """Core reset ending in an even cycle, so that the master can access in the first cycle after it."""
-        start = h.cycle + (h.cycle + length) % 2
-        h.reset_core(length, at=start)
-        yield start + length - h.cycle
+    def core_reset(resend=None, flush=True):
+        """Core reset at its minimum length, core_rst_n low in an odd cycle and the next.
+
+        In the first cycle after it the master presents a STATUS read and a table read, and the
+        source offers the block to resend, or the rest of the one it was sending.
+        """
+        yield 1 + h.cycle % 2
+        h.reset_core(2)
+        yield 2
+        if flush:
+            h.source.flush()
         h.read(STATUS)
         h.read(TABLE + 4 * 3)
+        sent = None if resend is None else h.send(resend)
         yield from h.drain_master()
+        return sent
 
     # core reset in a block
-    # The DMA sends the rest of the block, which is discarded, and then all of it again.
+    # The DMA sends the rest of the block, which is discarded for its early tlast, and then all
+    # of it again.
     block = sparse()
     sent = h.send(block)
     yield lambda: sent.accepted >= 300
-    yield from core_reset()
-    h.send(block)
+    yield from core_reset(block, flush=False)
     yield from h.settle()
 
     # core reset before the packet
@@ -1156,11 +1175,10 @@ def run_resets(h):
     sent = h.send(block)
     yield lambda: sent.done
     yield 5
-    yield from core_reset()
-    h.send(block)
+    yield from core_reset(block)
     yield from h.settle()
 
-    # core reset during a packet
+    # core reset during a RAW packet, and again during the sweep
     h.write(THRESHOLD, 16)
     block = sparse()
     sent = h.send(block)
@@ -1170,14 +1188,16 @@ def run_resets(h):
     yield from core_reset()
     yield from h.read_counters()
     h.send(block)
-    yield lambda: h.source.idle()
+    yield from h.settle()
 
     # cfg reset alone in a block
-    # The block finishes against THRESHOLD 4,096 and the next one waits for ENABLE.
+    # The block finishes against THRESHOLD 4,096 and the next one waits for ENABLE. A table write
+    # presented in the first cycle after the reset is refused, since the block is still open.
     block = sparse()
     sent = h.send(block)
     h.send(sparse())
     yield lambda: sent.accepted >= 500
+    yield 1 + h.cycle % 2
     h.reset_cfg(2)
     yield 2
     table_write = h.write(TABLE + 4 * 5, h.table[5])
@@ -1189,7 +1209,7 @@ def run_resets(h):
     yield from h.finish(table_write)
     yield from h.set_register(CTRL, 1)
 
-    # cfg_rst_n between cfg_clk edges
+    # cfg_rst_n low in an odd cycle only, which no cfg_clk edge samples
     block = sparse()
     sent = h.send(block)
     yield lambda: sent.accepted >= 100
@@ -1198,29 +1218,35 @@ def run_resets(h):
     h.read(CTRL)
     yield lambda: sent.done
 
-    # both resets in a block
-    block = sparse()
-    sent = h.send(block)
-    yield lambda: sent.accepted >= 700
-    h.source.flush()
-    h.reset_core(2, at=h.cycle + h.cycle % 2)
-    h.reset_cfg(2)
-    yield 2
-    h.read(CTRL)
-    h.read(TABLE + 4 * 3)
-    yield from h.drain_master()
-    yield 130
-    yield from h.set_register(CTRL, 1)
-    h.send(block)
-    yield from h.settle()
+    # both resets together in a block, each at its minimum length, and then staggered by one
+    # cfg_clk cycle either way
+    for core_at, cfg_at in ((0, 0), (0, 2), (2, 0)):
+        block = sparse()
+        sent = h.send(block)
+        yield lambda: sent.accepted >= 700
+        yield 1 + h.cycle % 2
+        h.reset_core(2, at=h.cycle + core_at)
+        h.reset_cfg(2, at=h.cycle + cfg_at)
+        yield 2 + core_at
+        h.source.flush()
+        h.send(block)
+        yield max(0, cfg_at - core_at)
+        h.read(CTRL)
+        h.read(TABLE + 4 * 3)
+        yield from h.drain_master()
+        yield 130
+        yield from h.set_register(CTRL, 1)
+        yield from h.settle()
 
-    # core reset at a first beat
+    # core reset while the first beat of a block is offered
+    # The beat is taken at the edge that first samples core_rst_n low and the block is dropped.
     block = sparse()
-    sent = h.send(block)
-    h.reset_core(1)
-    yield lambda: sent.done
-    yield 6
-    yield from core_reset()
+    yield 1 + h.cycle % 2
+    h.reset_core(2)
+    h.send(block, beats=1, last=False)
+    yield 2
+    h.source.flush()
+    h.send(block)
     yield from h.settle()
     yield from h.read_counters()
 
@@ -1236,30 +1262,31 @@ def run_reset_commands(h):
         h.read(CTRL)
         yield from h.drain_master()
 
+    def command(kind):
+        if kind == "table_write":
+            return h.write(TABLE + 4 * 2, h.table[2] ^ (rng.getrandbits(12) << 20), after_previous=True)
+        if kind == "table_read":
+            return h.read(TABLE + 4 * 2, after_previous=True)
+        return h.write(COMMAND, 1, after_previous=True)
+
     # cfg reset across commands
+    # A command presented in odd cycle p is taken at edge p+1 and starts at S = p+3. cfg_rst_n is
+    # sampled low at one cfg_clk edge, from S-2 to S+10.
     for kind in ("table_write", "table_read", "clear"):
         for edge in range(7):
             yield 1 + h.cycle % 2
-            if kind == "table_write":
-                h.write(TABLE + 4 * 2, h.table[2] ^ (rng.getrandbits(12) << 20), after_previous=True)
-            elif kind == "table_read":
-                h.read(TABLE + 4 * 2, after_previous=True)
-            else:
-                h.write(COMMAND, 1, after_previous=True)
+            command(kind)
             h.reset_cfg(2, at=h.cycle + 2 * edge)
             yield 2 * edge + 4
             yield from recover()
 
-    # core reset across commands
-    for kind in ("table_write", "clear"):
+    # core reset across commands, first sampled low from S-3 to S+6
+    for kind in ("table_write", "table_read", "clear"):
         for offset in range(10):
             yield 1 + h.cycle % 2
-            if kind == "table_write":
-                h.write(TABLE + 4 * 2, h.table[2] ^ (rng.getrandbits(12) << 20), after_previous=True)
-            else:
-                h.write(COMMAND, 1, after_previous=True)
-            h.reset_core(1, at=h.cycle + offset)
-            yield offset + 2
+            command(kind)
+            h.reset_core(2, at=h.cycle + offset)
+            yield offset + 3
             yield from h.drain_master()
             yield 130
             yield from recover()
@@ -1267,13 +1294,73 @@ def run_reset_commands(h):
     # both resets across a command
     for edge in range(5):
         yield 1 + h.cycle % 2
-        h.write(TABLE + 4 * 2, h.table[2] ^ (rng.getrandbits(12) << 20), after_previous=True)
+        command("table_write")
         h.reset_cfg(2, at=h.cycle + 2 * edge)
         h.reset_core(2, at=h.cycle + 2 * edge)
         yield 2 * edge + 4
         yield from h.drain_master()
         yield 130
         yield from recover()
+
+    # Toggle parity
+    # Each reset alone after an odd and after an even number of commands since the last cfg reset.
+    # With the core idle the commands are table writes and the master reads through the reset;
+    # with blocks streaming they are counter clears, and one-beat blocks keep FRAMING_ERRORS
+    # counting. A command that nobody sent would clear the counters or change entry 0 or the
+    # entries just written, and a repeated clear would lose the events counted since the last one.
+    yield from h.program_table(FIXED_TABLE, alphabet)
+    yield 1 + h.cycle % 2
+    h.reset_cfg(2)
+    yield 4
+    toggle = 0
+    short = Block.from_delta(rng, delta_sparse(rng, alphabet[1:], 40, 8))
+    h.covers(short)
+    rounds = [("cfg", 1, "stream"), ("cfg", 0, "stream"), ("core", 1, "stream"), ("core", 0, "stream"),
+              ("cfg", 1, "idle"), ("cfg", 0, "idle"), ("core", 1, "idle"), ("core", 0, "idle")]
+    for reset, parity, traffic in rounds:
+        if traffic == "stream":
+            yield from h.set_register(CTRL, 1)
+            for _ in range(24):
+                h.send(short, beats=1)
+            yield 30
+        else:
+            yield from h.set_register(CTRL, 0)
+            yield from h.wait_idle()
+        ops = []
+        for i in range(2 - (toggle ^ parity)):
+            if traffic == "stream":
+                ops.append(h.write(COMMAND, 1))
+            else:
+                entry = alphabet[3 + i]
+                value = FIXED_TABLE[entry] | (rng.getrandbits(12) << 20)
+                ops.append(h.write(TABLE + 4 * entry, value))
+                h.table[entry] = value
+            toggle ^= 1
+        yield from h.finish(*ops)
+        if any(not op.okay for op in ops):
+            h.note("a command before the parity reset was not answered OKAY")
+        yield 40
+        for addr in (FRAMING_ERRORS, STATUS, CTRL, BLOCKS):
+            h.read(addr)
+        yield 1 + h.cycle % 2
+        if reset == "cfg":
+            h.reset_cfg(2)
+            toggle = 0
+        else:
+            h.reset_core(2)
+        yield 6
+        yield from h.drain_master()
+        if reset == "core":
+            yield 130
+        yield 60
+        yield from h.read_counters()
+        for entry in (0, alphabet[3], alphabet[4]):
+            h.read(TABLE + 4 * entry)
+            toggle ^= 1
+        yield from h.drain_master()
+        if traffic == "stream" and reset == "cfg":
+            yield from h.set_register(CTRL, 1)
+        yield from h.settle()
 
     # a block afterwards
     yield from h.program_table(FIXED_TABLE, alphabet)
@@ -1283,6 +1370,127 @@ def run_reset_commands(h):
     h.send(block)
     yield from h.settle()
     yield from h.read_counters()
+
+
+def run_reset_edges(h):
+    alphabet = bytes(range(0, 16))
+    yield from h.start(entries=alphabet)
+    rng = h.rng
+
+    def sparse():
+        block = Block.from_delta(rng, delta_sparse(rng, alphabet[1:], 40, 12))
+        h.covers(block)
+        return block
+
+    # Table access against the first low sample of core_rst_n
+    # The access is presented in odd cycle p and starts at S = p+3, and core_rst_n is low at two
+    # edges from S-1 to S+4. Up to S+3 the registered reset is low at an edge while the access
+    # waits, so it fails; at S+4 it has been answered.
+    for kind in ("write", "read"):
+        for offset in range(-1, 5):
+            yield from h.wait_idle()
+            yield 1 + h.cycle % 2
+            if kind == "write":
+                value = FIXED_TABLE[3] | (rng.getrandbits(12) << 20)
+                op = h.write(TABLE + 4 * 3, value)
+                h.table[3] = value
+            else:
+                op = h.read(TABLE + 4 * 3)
+            h.reset_core(2, at=h.cycle + 3 + offset)
+            yield from h.finish(op)
+            yield 140
+            h.read(TABLE + 4 * 3)
+
+    yield from h.set_register(CTRL, 1)
+
+    # Beats against core_rst_n
+    # In a block the beat offered at c is taken and dropped with the block, the one offered at
+    # c+1 is not. A block whose first beat is offered at c, at c+1 or in the first cycle after the
+    # reset (r+1) waits for the sweep and is taken from r+130.
+    block = sparse()
+    sent = h.send(block)
+    yield lambda: sent.accepted >= 200
+    h.reset_core(2)
+    yield 2
+    h.source.flush()
+    h.send(block)
+    yield from h.settle()
+    for offer in (0, 1, 2):
+        yield 1 + h.cycle % 2
+        h.reset_core(2)
+        if offer:
+            yield offer
+        sent = h.send(block, beats=1, last=False) if offer == 0 else h.send(block)
+        if offer == 0:
+            yield 2
+            h.source.flush()
+            h.send(block)
+        yield from h.settle()
+
+    # AXI4-Lite transfers against cfg_rst_n
+    # The master presents in odd cycle p, and cfg_rst_n is sampled low at C = p+1, or at C and
+    # C+2. Transfers taken at C are abandoned, with the write's data offered one edge later
+    # dropped by the master; transfers first offered at C+1 or later are taken at R+2. A response
+    # whose ready is sampled high at C completes, one whose ready is low is abandoned.
+    yield from h.set_register(CTRL, 0)
+    yield from h.wait_idle()
+    for length in (2, 4):
+        yield 1 + h.cycle % 2
+        h.write(THRESHOLD, 0x111)
+        h.read(CTRL, together=True)
+        h.reset_cfg(length, at=h.cycle)
+        yield 2
+        h.write(THRESHOLD, 0x222)
+        h.read(THRESHOLD, together=True)
+        yield from h.drain_master()
+
+        yield 1 + h.cycle % 2
+        h.write(TABLE + 4 * 4, FIXED_TABLE[4] | 0x12300000, w_delay=1)
+        h.reset_cfg(length, at=h.cycle)
+        yield 2 * (length // 2) + 2
+        h.read(TABLE + 4 * 4)
+        h.write(THRESHOLD, 0x333)
+        yield from h.drain_master()
+
+        for ready_delay in (0, 2):
+            yield 1 + h.cycle % 2
+            h.read(STATUS, ready_delay=ready_delay)
+            h.reset_cfg(length, at=h.cycle + 4)
+            yield 8
+            h.read(CTRL)
+            yield from h.drain_master()
+    yield from h.read_counters()
+
+    # A CTRL write that starts at C sets ENABLE until the reset acts at the next cfg_clk edge.
+    # ENABLE is then 1 in cycles C+1 and C+2, so a block offered meanwhile opens at C+2 and is
+    # sent, although the write is abandoned without a response.
+    block = sparse()
+    h.send(block)
+    yield 1 + h.cycle % 2
+    h.write(CTRL, 1)
+    h.reset_cfg(2, at=h.cycle + 2)
+    yield from h.settle()
+    h.read(CTRL)
+    yield from h.drain_master()
+
+    # STATUS sampled in the last cycle of the sweep (r+129) and the first after it (r+130)
+    # A read presented in odd cycle p samples cycle p+3, so c is even for r+129 and odd for r+130.
+    for sample in (129, 130):
+        yield 1 + (h.cycle + sample) % 2
+        h.reset_core(2)
+        yield sample - 2
+        h.read(STATUS)
+        yield from h.drain_master()
+
+    # STATUS sampled at the edge that first samples core_rst_n low, and two and one edges later
+    # A read presented in odd cycle p samples STATUS in cycle p+3.
+    for offset in (0, 2, 1):
+        yield from h.wait_idle()
+        yield 1 + h.cycle % 2
+        h.read(STATUS)
+        h.reset_core(2, at=h.cycle + 3 - offset)
+        yield from h.drain_master()
+        yield 140
 
 
 def run_counters(h):
@@ -1378,6 +1586,7 @@ RUNS = {
     "gaps": runner("gaps", run_gaps, 6),
     "resets": runner("resets", run_resets, 7),
     "reset_commands": runner("reset_commands", run_reset_commands, 8),
+    "reset_edges": runner("reset_edges", run_reset_edges, 12),
     "counters": runner("counters", run_counters, 9),
     "matches": runner("matches", run_matches, 10),
     "conflicts": runner("conflicts", run_conflicts, 11),

@@ -46,7 +46,7 @@ Closed:
 * cycle-accurate model with decoder (`model/`)
 * RTL of every unit at full size, COMPARE_SLOTS = 6 (`rtl/`), frozen at 980de5e
 * select in its closing form, proved equal to the plain form (`make select-proof`)
-* self-checking testbench, eleven runs, with the model's vectors (`tb/`, `tests/cases/`)
+* self-checking testbench, twelve runs, with the model's vectors (`tb/`, `tests/cases/`)
 * constraints for the func and shift modes (`constraints/`)
 * flow from synthesis to GDS: floorplan, scan swap and 16 chains, spares, power grid, placement, clock trees, routing, fill (`flow/`)
 * whole sign-off run on the routed GDS in both modes and at every corner (`make signoff`), with the rtl check now passing (`runs/rtl-freeze.rst`)
