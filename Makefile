@@ -7,6 +7,8 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
+include flow/handoff.mk
+include eco/eco.mk
 include signoff/scripts/checks.mk
 
 RTL = rtl/dce_pkg.sv $(filter-out rtl/dce_pkg.sv,$(sort $(wildcard rtl/*.sv)))

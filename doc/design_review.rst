@@ -201,10 +201,11 @@ Revision B
 ----------
 
 Revision B (*Far literals* in the specification) was reviewed the same way,
-against the specification and the change plan alone. Its testbench plays every run twice, the second time with
-FAR_LITERALS set in every CTRL write, and the run ``far`` holds the directed
-cases below in both passes. The select proof compares the closing and plain
-forms with the setting free in every cycle.
+against the specification and the change plan alone. Its testbench plays
+every run twice, the second time with FAR_LITERALS set in every CTRL write,
+and the run ``matches`` ends with the directed cases below in both passes.
+The select proof compares the closing and plain forms with the setting free
+in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -220,14 +221,14 @@ forms with the setting free in every cycle.
      - none
      - Not far, since the rule is d > 256. It goes out as in revision A, a
        match token of length 4, with the setting clear or set.
-     - ``far`` (distance 256 at every lane)
+     - ``matches`` (distance 256 at every lane)
    * - B2
      - A 4-byte match at distance 257 starting at lane 0.
      - none
      - Step 3 gives e = 3 and the walk goes on at lane 4. With the setting,
        places 0 to 3 hold the four literals, the slot is released in this
        beat, and the next beat starts with carry NONE.
-     - ``far`` (distance 257 at lane 0, also in two consecutive beats)
+     - ``matches`` (distance 257 at lane 0, also in two consecutive beats)
    * - B3
      - A 4-byte match at distance 257 starting at lane 1, 2 or 3, so that it
        crosses into the next beat. As first written, carry SPILL k, s sends
@@ -239,7 +240,7 @@ forms with the setting free in every cycle.
        beat u+1 in places 0 to k-1, and the walk of beat u+1 starts at lane
        k, so a beat still gives at most four codes and carry code 3 is not
        needed.
-     - ``far`` (distance 257 at lanes 1 to 3), the select proof
+     - ``matches`` (distance 257 at lanes 1 to 3), the select proof
    * - B4
      - Far 4-byte matches back to back across a boundary: a far SPILL token
        and a new far start in one beat, a near 4-byte spill before a far
@@ -247,7 +248,7 @@ forms with the setting free in every cycle.
      - none
      - The two changes fill different places of the beat (0 to k-1 and k'
        to 3), and the carry is that of the new start.
-     - ``far`` (back-to-back pairs)
+     - ``matches`` (back-to-back pairs)
    * - B5
      - A far 4-byte match as the last match of a block: at lane 0 of the
        last beat (bytes 4,092 to 4,095), and from lane 1 of beat 1,022 into
@@ -258,7 +259,7 @@ forms with the setting free in every cycle.
        end-of-block code in the cycle after. Lanes 1 to 3 of the last beat
        form no key. The spill puts the literal of lane 0 in the last beat.
        The latency stays 18 cycles.
-     - ``far`` (two pages ending in far matches), the latency check of
+     - ``matches`` (two pages ending in far matches), the latency check of
        every run
    * - B6
      - A block whose length crosses THRESHOLD, or 4,096 bytes, only with the
@@ -269,8 +270,9 @@ forms with the setting free in every cycle.
      - The RAW decision and OVERFLOW take the length of the codes as sent,
        so that block goes RAW with OVERFLOW. The specification says that
        the setting lengthens packets under the fixed codes.
-     - ``far`` (that page in both passes; THRESHOLD between the two lengths
-       of a page under a delta-tuned table, which the setting shortens)
+     - ``matches`` (that page in both passes; THRESHOLD between the two
+       lengths of a page under a delta-tuned table, which the setting
+       shortens)
    * - B7
      - FAR_LITERALS written during a block. Read by select in every beat,
        as the plan first had it, one block would mix both encodings, and
@@ -280,8 +282,8 @@ forms with the setting free in every cycle.
        after the edge m that accepts the second beat), into a core_clk flop.
        Beat 0 cannot hold a far match, so it needs no sample. A cfg reset
        during the block leaves the sample alone.
-     - ``far`` (writes that take effect around edge m+8 and in mid-block,
-       in both directions), ``resets`` (cfg reset during a block)
+     - ``matches`` (writes that take effect around edge m+8 and in
+       mid-block, in both directions), ``resets`` (cfg reset during a block)
    * - B8
      - A far match of five bytes at each start lane, and a longer match cut
        short by a refused read.
@@ -290,5 +292,5 @@ forms with the setting free in every cycle.
        fixed at its start, and a refused read under carry OPEN ends the
        match at lane 3, at least five bytes from its start, so no longer
        match becomes a 4-byte one later.
-     - ``far`` (5-byte matches at distance 257 at every lane),
+     - ``matches`` (5-byte matches at distance 257 at every lane),
        ``conflicts``

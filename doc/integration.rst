@@ -27,17 +27,109 @@ The two clocks must stay synchronous and in phase at the block's pins. The
 block times every crossing between them as an ordinary path of one
 ``core_clk`` period and has no synchronizer, so the chip's SDC must create
 ``cfg_clk`` as a clock generated from ``core_clk`` (divide by 2), and the chip
-tree must keep the skew between the two pins within the block's own clock
-uncertainty. In scan shift both pins take the 100 MHz test clock, in phase.
+tree must keep the skew between the two pins within the window given below.
+In scan shift both pins take the 100 MHz test clock, in phase.
+
+At the chip top, ``cfg_clk`` is the output of a divide-by-two register
+clocked by ``core_clk`` (specification, *Clocks and resets*). The chip's SDC
+declares it with ``create_generated_clock -divide_by 2``, with the source on
+the ``core_clk`` net that feeds the divider and the clock on the divider's
+output. The divider's clock-to-output delay lies in the ``cfg_clk`` branch
+only, so the chip tree must balance that branch, divider included, against
+the ``core_clk`` branch to the block.
+
+The crossings set how far apart the two pins may be. On route-4 with both
+pins in phase, the tightest crossing from ``core_clk`` to ``cfg_clk`` kept
+5.7 ps of hold and the tightest one back kept 30.8 ps (FF, beyond the 8 ps
+hold uncertainty). ``cfg_clk`` must therefore reach its pin at most 5 ps after
+``core_clk`` reaches its own, and at most 30 ps before. Setup across the
+crossings has 51 ps or more at SS and is not the limit.
+
+The block's clock trees start at its pins. The latencies below, from the
+pin to the registers' clock pins, are those of the Liberty views and of the
+sign-off run full4 on route-4. The port budgets count from the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Shortest (ps)
+     - Mean at the registers (ps)
+     - Longest (ps)
+   * - ``core_clk``
+     - SS
+     - 195
+     - 278
+     - 330
+   * - ``core_clk``
+     - TT
+     - 148
+     - 204
+     - 249
+   * - ``core_clk``
+     - FF
+     - 121
+     - 163
+     - 204
+   * - ``cfg_clk``
+     - SS
+     - 293
+     - 308
+     - 310
+   * - ``cfg_clk``
+     - TT
+     - 215
+     - 226
+     - 227
+   * - ``cfg_clk``
+     - FF
+     - 170
+     - 178
+     - 180
 
 Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` are synchronous and active low, each timed
-as an input of its own clock (400 ps and 1,000 ps budgets). Each needs only
-one rising edge of its clock while low. They may be asserted alone or
-together, in any order. After ``core_rst_n`` the block needs 128 cycles to
-clear its hash memories before it takes input.
+as an input of its own clock (400 ps and 1,000 ps budgets). Each port is
+sampled by a reset register at its pin, and the logic is reset at each edge
+that follows an edge at which the port was sampled low. The chip must
+therefore drive ``core_rst_n`` from a register on ``core_clk`` and
+``cfg_rst_n`` from one on ``cfg_clk``, like any other synchronous input. The
+two may be asserted alone or together, in any order. The rules below are
+those of the interface document (*Resets*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Reset
+     - Minimum assertion
+     - After release
+   * - ``core_rst_n``
+     - Low at two consecutive rising edges of ``core_clk``, so that a
+       ``cfg_clk`` edge always sees the registered core reset.
+     - The hash sweep clears the hash banks at edges r+2 to r+129, where
+       r is the last edge that samples the port low. ``s_axis_tready``
+       rises in the cycle after r+129 if CTRL.ENABLE is 1, so the first
+       beat can be taken at r+130.
+   * - ``cfg_rst_n``
+     - Low at one rising edge of ``cfg_clk`` (two ``core_clk`` cycles).
+     - The three AXI4-Lite readies rise in the cycle after edge R+1 of
+       ``cfg_clk``, so the first transfer can be taken at R+2.
+
+A pulse that is low at no rising edge of its clock has no effect. Besides
+its reset register, a reset port drives only the handshake flops of its own
+interface, so ``s_axis_tready`` (for ``core_rst_n``) and the AXI4-Lite
+readies and valids (for ``cfg_rst_n``) fall at the first edge that samples
+the port low. No input port reaches an output port through logic.
+
+A core reset alone ends the open block and the packet being sent, without
+output, and clears the counters. A cfg reset alone clears CTRL, THRESHOLD and
+TABLE_SEL and abandons an AXI4-Lite transaction that was taken, without a
+response. The memories keep their contents through either reset, so the
+literal tables are loaded once after power-up and survive both resets.
 
 Software start-up
 -----------------
@@ -50,6 +142,73 @@ Software start-up
 
 To reload the tables, clear ENABLE and wait for STATUS.IDLE before writing.
 
+Port budgets
+------------
+
+Every port is timed against its own clock, and each budget counts from the
+mean clock arrival at the block's registers (table under *Clocks*), not
+from the clock pin. An input budget of 400 ps lets the logic outside take
+400 ps after that arrival, and the block meets the period with the rest.
+Every minimum is 0 ps. The budgets are those of the constraints of each mode
+and the sign-off limits, where they are locked. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` in sign-off.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+     - Load (fF)
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``core_rst_n``
+     - ``core_clk``
+     - 400
+     -
+     -
+   * - ``s_axis_tready``
+     - ``core_clk``
+     -
+     - 560
+     - 5
+   * - ``m_axis_*``
+     - ``core_clk``
+     -
+     - 560
+     - 10
+   * - ``s_axil_*`` inputs, ``cfg_rst_n``
+     - ``cfg_clk``
+     - 1,000
+     -
+     -
+   * - ``s_axil_*`` outputs
+     - ``cfg_clk``
+     -
+     - 1,000
+     - 5
+   * - ``scan_en``
+     - both
+     - 400
+     -
+     -
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``core_clk``
+     - 400
+     - 560
+     - 5
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``cfg_clk``
+     - 400
+     - 560
+     - 5
+
+In scan shift both clocks run at 10 ns as clocks of their own, ``scan_en``
+is held at 1, and every input and output has 2,500 ps against its domain's
+clock, with 5 fF on every output. The clock uncertainty is 30 ps for setup
+on ``core_clk``, 65 ps on ``cfg_clk`` and 8 ps for hold on both, and the
+derates are 5% on cells and wires and 10% on the macros.
+
 Physical
 --------
 
@@ -61,9 +220,400 @@ straps; M8 and M9 are left to the chip grid. The macro views are typical
 only, so every timing figure of the block that involves a macro is an
 estimate.
 
+The pin table was written from the route-4 database by
+``flow/scripts/handoff_pins.tcl``, which ``make handoff-a`` runs on the final
+database (``dce_pins.rst``, and every pin's position in ``dce_pins.csv``).
+Bits of a bus share a row, with the span of their pins along the edge.
+The south edge has no pins. Route-4's die is 267.84 x 136.08 um, and the
+outline derived at RTL freeze is 261.36 x 133.92 um (specification, *Size and
+area*), so the spans and strap positions move, and this table and the strap
+table below are replaced by those of the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Layer
+     - Pins
+     - Span (um)
+   * - north
+     - ``scan_out[15:0]``
+     - out
+     - M5
+     - 16
+     - 123.516 to 135.900
+   * - north
+     - ``scan_in[15:0]``
+     - in
+     - M5
+     - 16
+     - 133.212 to 134.652
+   * - north
+     - ``scan_en``
+     - in
+     - M5
+     - 1
+     - 134.748
+   * - north
+     - ``core_clk``
+     - in
+     - M5
+     - 1
+     - 143.772
+   * - north
+     - ``cfg_clk``
+     - in
+     - M5
+     - 1
+     - 143.868
+   * - north
+     - ``s_axil_bready``
+     - in
+     - M5
+     - 1
+     - 147.996
+   * - north
+     - ``s_axil_araddr[11:0]``
+     - in
+     - M5
+     - 12
+     - 148.092 to 227.868
+   * - north
+     - ``s_axil_bresp[1:0]``
+     - out
+     - M5
+     - 2
+     - 148.188 to 151.068
+   * - north
+     - ``s_axil_awready``
+     - out
+     - M5
+     - 1
+     - 148.284
+   * - north
+     - ``s_axil_wready``
+     - out
+     - M5
+     - 1
+     - 148.380
+   * - north
+     - ``s_axil_bvalid``
+     - out
+     - M5
+     - 1
+     - 148.476
+   * - north
+     - ``cfg_rst_n``
+     - in
+     - M5
+     - 1
+     - 148.572
+   * - north
+     - ``s_axil_arready``
+     - out
+     - M5
+     - 1
+     - 148.668
+   * - north
+     - ``s_axil_rvalid``
+     - out
+     - M5
+     - 1
+     - 148.764
+   * - north
+     - ``s_axil_awaddr[11:0]``
+     - in
+     - M5
+     - 12
+     - 148.860 to 227.676
+   * - north
+     - ``s_axil_awvalid``
+     - in
+     - M5
+     - 1
+     - 149.532
+   * - north
+     - ``s_axil_rdata[31:0]``
+     - out
+     - M5
+     - 32
+     - 149.724 to 157.404
+   * - north
+     - ``s_axil_arvalid``
+     - in
+     - M5
+     - 1
+     - 150.012
+   * - north
+     - ``s_axil_rready``
+     - in
+     - M5
+     - 1
+     - 153.948
+   * - north
+     - ``s_axil_rresp[1:0]``
+     - out
+     - M5
+     - 2
+     - 154.044 to 154.140
+   * - north
+     - ``s_axil_wdata[31:0]``
+     - in
+     - M5
+     - 32
+     - 154.236 to 157.212
+   * - north
+     - ``s_axil_wvalid``
+     - in
+     - M5
+     - 1
+     - 157.308
+   * - north
+     - ``s_axil_wstrb[3:0]``
+     - in
+     - M5
+     - 4
+     - 227.196 to 227.484
+   * - east
+     - ``m_axis_tdata[63:0]``
+     - out
+     - M4
+     - 64
+     - 18.108 to 68.892
+   * - east
+     - ``m_axis_tkeep[7:0]``
+     - out
+     - M4
+     - 8
+     - 68.604 to 90.684
+   * - east
+     - ``m_axis_tuser[15:0]``
+     - out
+     - M4
+     - 16
+     - 73.116 to 98.460
+   * - east
+     - ``m_axis_tvalid``
+     - out
+     - M4
+     - 1
+     - 75.996
+   * - east
+     - ``m_axis_tlast``
+     - out
+     - M4
+     - 1
+     - 90.012
+   * - west
+     - ``s_axis_tdata[63:0]``
+     - in
+     - M4
+     - 64
+     - 66.108 to 93.852
+   * - west
+     - ``s_axis_tvalid``
+     - in
+     - M4
+     - 1
+     - 72.252
+   * - west
+     - ``core_rst_n``
+     - in
+     - M4
+     - 1
+     - 72.444
+   * - west
+     - ``s_axis_tready``
+     - out
+     - M4
+     - 1
+     - 72.540
+   * - west
+     - ``s_axis_tlast``
+     - in
+     - M4
+     - 1
+     - 72.732
+
+Die 267.840 x 136.080 um. Spans run west to east on the north and south edges and south to north on the east and west edges.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the block's supply pins, vertical M7 straps over the
+whole core (same generator as the pin table). The chip's grid joins them
+from M8 with V7 vias. Below M7 the block has its own grid: M5 and M6 straps at
+a 5.4 um pitch, M1 and M2 rails, and the macros' M4 supply pins crossed by
+the M5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First and last centre x (um)
+     - y (um)
+   * - VDD
+     - M7
+     - 25
+     - 0.544
+     - 10.800
+     - 5.504 to 264.704
+     - 2.151 to 133.929
+   * - VSS
+     - M7
+     - 25
+     - 0.544
+     - 10.800
+     - 4.320 to 263.520
+     - 2.151 to 133.929
+
+The abstract obstructs M1 to M7 over the whole block, M7 included, so the
+chip routes over the block on M8 and M9 only.
+
+Power and IR drop
+-----------------
+
+The supply is 0.7 V at TT (0.63 V at SS, 0.77 V at FF). With the
+testbench's functional workload the block takes 178.8 mW at TT (sign-off run
+full4 on route-4), about 255 mA, of which 166.2 mW is in the 24 macros. The
+macros' share is their Liberty power at the workload (100.2 mW) and the
+estimates that the sign-off configuration adds to each instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Added each (mW)
+     - Added in all (mW)
+   * - ``fakeregfile_128x64``
+     - 8
+     - 2.5
+     - 20
+   * - ``fakeregfile_64x64``
+     - 8
+     - 2.5
+     - 20
+   * - ``fakeram7_256x32``
+     - 4
+     - 2.5
+     - 10
+   * - ``fakeram_256x128``
+     - 4
+     - 4.0
+     - 16
+   * - total
+     - 24
+     -
+     - 66
+
+The block's share of the IR drop is 3% of the supply (21 mV at TT), from
+its M7 straps to any cell, at that power. Route-4 drops 2.31% (16.1 mV) with
+every strap fed. The chip's own drop down to the straps comes on top of this
+and belongs to the chip's budget.
+
+Estimates
+---------
+
+The 24 SRAMs are the platform's fake macros, with one typical Liberty view
+that every corner reads with a 10% derate (specification, *Memories*).
+These figures rest on them and are estimates:
+
+* setup and hold of every path into or out of a macro, which includes the
+  SRAM read paths and the hold buffers on the macros' inputs;
+* the macros' 166.2 mW, and with it the block's 178.8 mW and its 2.31% IR
+  drop;
+* the Liberty views' arcs of ``core_rst_n``, the only port whose paths met
+  macro pins in route-4. The other ports' arcs run through standard cells
+  and the clock trees alone, and no macro reaches an output port.
+
+Revision B
+----------
+
+Revision B adds CTRL.FAR_LITERALS (bit 8, reset 0). While it is set, a
+match of exactly four bytes at a distance greater than 256 is sent as four
+literals (interface document and specification, *Far literals*). With the
+bit clear, revision B behaves exactly as revision A at every port. In
+revision A the bit reads as 0, so software can tell the revisions apart by
+writing CTRL with bit 8 set and reading it back.
+
+Revision B is made on revision A's routed database with its spare cells
+(specification, *ECO provision*). The patch and the ECO script are in the
+repository's ``eco`` folder, and the script writes revision B's database to
+``build/eco/6_eco.odb`` and its stream to ``build/eco/6_eco.gds``. The chip
+selects revision B by taking the views in ``build/handoff/B`` in place of
+those in ``build/handoff/A``. Since only spare cells and wires change, the
+outline, pins and supply straps are expected to stay as they are; compare
+the two abstracts and pin tables before the swap.
+
 Views
 -----
 
-The hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist,
-SPEF and SDC) are written by ``make views`` from the signed-off database, one
-corner per session so that each Liberty view carries its own corner's delays.
+The hand-off views are written from the signed-off database by ``make
+handoff-a`` (revision A, from ``build/flow/6_final.odb`` and ``.gds``, into
+``build/handoff/A``) and ``make handoff-b`` (revision B, from
+``build/eco/6_eco.odb`` and ``.gds``, into ``build/handoff/B``). ``make
+handoff`` runs both. A target whose database is missing fails and names it,
+so ``make handoff`` fails until revision B's database exists. ``HANDOFF_A``
+and ``HANDOFF_B`` name another database by folder and stem (for example
+``HANDOFF_A=build/route4/6_final``), and ``HANDOFF_OUT`` another output
+folder. The views read the database as it stands and never rebuild it.
+With ``make -j4`` revision A takes about two minutes. The views are built,
+not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``dce.gds``
+     - The layout, a copy of the flow's stream.
+   * - ``dce_pg.v``
+     - Netlist of every cell, fill and taps included, with the supply pins,
+       for LVS and the chip's power checks.
+   * - ``dce.v``
+     - Logical netlist, without fill, taps, decaps and tie cells. Each net
+       that a tie cell drove is a constant assignment, so the netlist still
+       simulates as the layout does.
+   * - ``dce.lef``
+     - Abstract (``write_abstract_lef``): outline, pins, supply straps and
+       obstructions.
+   * - ``dce_SS.lib``, ``dce_TT.lib``, ``dce_FF.lib``
+     - Timing models (``write_timing_model``), one corner each.
+   * - ``dce_SS.spef``, ``dce_TT.spef``, ``dce_FF.spef``
+     - Parasitics of the routed wires. ASAP7 has one set of extraction
+       rules, so the three hold the same extraction, as in the flow.
+   * - ``dce_func.sdc``, ``dce_shift.sdc``
+     - The constraints of each mode as sign-off reads them, written out
+       with every number resolved, in ps and fF.
+   * - ``dce_pins.csv``, ``dce_pins.rst``
+     - Every pin with its edge, layer and position, and the pin and strap
+       tables above.
+
+Each Liberty view is written in an OpenROAD session with only its own
+corner loaded. With several corners loaded, the fast view gets the slow
+corner's clock-to-output, which hides hold misses at the top. The views are
+written from the functional constraints with ``scan_en`` left free, so that
+the scan ports keep their arcs, and without the clock ports' driving cell,
+which ``write_timing_model`` would add into every arc. Their clock arcs
+include the block's trees, and they carry no derate, since
+``write_timing_model`` sets the constraints' derates aside. The chip applies
+its own.
+
+The SDC files stand alone. They source no file and use no variable, and the
+port delays name, as ``-reference_pin``, the register whose clock arrival is
+nearest the mean at all three corners, so one file serves every corner.
+Timed again with these files, route-4 gives sign-off's slack in both modes
+at all three corners (setup -2.1, 29.7 and 46.3 ps in the functional mode at
+SS, TT and FF, hold 19.6, 14.5 and 5.4 ps).
+
+After writing, the target checks that every view exists and is not empty,
+and that neither SDC has a ``source`` command, a folder of the build machine
+or a ``$`` outside a braced name (Yosys puts ``$`` in instance names).

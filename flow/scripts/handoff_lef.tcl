@@ -1,0 +1,4 @@
+# Abstract of the block for the chip floorplan
+
+read_db $::env(HANDOFF_ODB)
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/dce.lef
