@@ -185,16 +185,18 @@ module four_state_tb;
     int start;
     repeat (4) @(negedge core_clk);
 
-    // Each reset is low at exactly one rising edge of its own clock, the same edge for both.
-    // With the core reset one cycle ahead, the core's copy of the command toggle starts out as an
-    // unknown equal to the toggle, and four-state logic cannot see that the two agree.
+    // Each reset is held for exactly its minimum: the core reset at two core_clk edges and the cfg
+    // reset at one cfg_clk edge, the first of the two. With the core reset one cycle ahead, the
+    // core's copy of the command toggle starts out as an unknown equal to the toggle, and
+    // four-state logic cannot see that the two agree.
     after_cfg_edge();
     @(negedge core_clk);
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     @(negedge core_clk);
-    core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
     checking = 1;
     start = checked;
 
