@@ -9,3 +9,6 @@ route-1,2026-12-24,a781935,GDS,6,37636,5051,47.2,5,0,1,0,0,first-full-pass.rst
 route-2,2026-12-24,9e0c458,GDS,6,38624,5151,47.5,-8.1,-16.6,1.1,0,0,first-full-pass.rst
 route-3,2026-12-24,e35a2d1,GDS,6,37929,5081,47.3,1.5,0.0,,0,0,rtl-freeze.rst
 route-4,2026-12-24,af19683,GDS,6,39817,5191,47.6,-2.1,-2.1,5.4,0,0,rtl-freeze.rst
+repair-test,2026-12-24,1197488,post-route repair (stopped),6,39817,5191,47.6,-2.1,-2.1,5.4,0,,closure.rst
+route-5,2026-12-24,1197488,global route (detailed route stopped),6,39361,5222,49.7,10.7,0.0,11.7,0,,closure.rst
+route-6,2026-12-24,8ef9eaf,GDS,6,39424,5230,49.7,13.5,0.0,5.1,0,0,closure.rst
