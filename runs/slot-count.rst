@@ -44,5 +44,28 @@ coverage and mutants still pass (signoff ``--only
 lock,design,bench,coverage,mutants``: 29 of 30 and 20 of 20 mutants
 caught, 100% of lines and 99.6% of branches).
 
-Not yet measured: the hold cells themselves, which come with the clock-tree
-stage.
+Planned size, corrected
+-----------------------
+
+The routed design at six slots has 39,817 cells in route-4 and 39,424 in
+route-6, taps and fill left out and the 24 macros included. Synthesis gives
+about 36,000, and scan, the clock trees (about 600 buffers), repair (about
+1,900 buffers) and hold buffers on the macro inputs (1,354 in route-6) add
+the rest. The first estimate of about 50,000 came before any synthesis, and
+at the largest accepted slot count the design cannot reach it without
+padding, which the plan rules out. The planned size is therefore corrected
+to about 40,000 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cells
+   * - first estimate (hand-off sheet)
+     - about 50,000
+   * - corrected plan, six slots
+     - about 40,000
+   * - measured, route-6 (full5, ``placed_cells``)
+     - 39,424
+
+The locked ceiling is 80,000, twice the corrected plan.
