@@ -220,14 +220,11 @@ straps; M8 and M9 are left to the chip grid. The macro views are typical
 only, so every timing figure of the block that involves a macro is an
 estimate.
 
-The pin table was written from the route-4 database by
+The pin table was written from the route-6 database by
 ``flow/scripts/handoff_pins.tcl``, which ``make handoff-a`` runs on the final
 database (``dce_pins.rst``, and every pin's position in ``dce_pins.csv``).
 Bits of a bus share a row, with the span of their pins along the edge.
-The south edge has no pins. Route-4's die is 267.84 x 136.08 um, and the
-outline derived at RTL freeze is 261.36 x 133.92 um (specification, *Size and
-area*), so the spans and strap positions move, and this table and the strap
-table below are replaced by those of the final database.
+The south edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -243,201 +240,201 @@ table below are replaced by those of the final database.
      - out
      - M5
      - 16
-     - 123.516 to 135.900
+     - 95.868 to 115.836
    * - north
      - ``scan_in[15:0]``
      - in
      - M5
      - 16
-     - 133.212 to 134.652
+     - 131.100 to 132.540
    * - north
      - ``scan_en``
      - in
      - M5
      - 1
-     - 134.748
-   * - north
-     - ``core_clk``
-     - in
-     - M5
-     - 1
-     - 143.772
+     - 132.636
    * - north
      - ``cfg_clk``
      - in
      - M5
      - 1
-     - 143.868
+     - 136.764
    * - north
-     - ``s_axil_bready``
+     - ``core_clk``
      - in
      - M5
      - 1
-     - 147.996
-   * - north
-     - ``s_axil_araddr[11:0]``
-     - in
-     - M5
-     - 12
-     - 148.092 to 227.868
-   * - north
-     - ``s_axil_bresp[1:0]``
-     - out
-     - M5
-     - 2
-     - 148.188 to 151.068
-   * - north
-     - ``s_axil_awready``
-     - out
-     - M5
-     - 1
-     - 148.284
-   * - north
-     - ``s_axil_wready``
-     - out
-     - M5
-     - 1
-     - 148.380
-   * - north
-     - ``s_axil_bvalid``
-     - out
-     - M5
-     - 1
-     - 148.476
-   * - north
-     - ``cfg_rst_n``
-     - in
-     - M5
-     - 1
-     - 148.572
-   * - north
-     - ``s_axil_arready``
-     - out
-     - M5
-     - 1
-     - 148.668
-   * - north
-     - ``s_axil_rvalid``
-     - out
-     - M5
-     - 1
-     - 148.764
+     - 140.604
    * - north
      - ``s_axil_awaddr[11:0]``
      - in
      - M5
      - 12
-     - 148.860 to 227.676
+     - 144.732 to 224.412
    * - north
-     - ``s_axil_awvalid``
+     - ``s_axil_awready``
+     - out
+     - M5
+     - 1
+     - 145.020
+   * - north
+     - ``s_axil_wready``
+     - out
+     - M5
+     - 1
+     - 145.116
+   * - north
+     - ``s_axil_bvalid``
+     - out
+     - M5
+     - 1
+     - 145.212
+   * - north
+     - ``cfg_rst_n``
      - in
      - M5
      - 1
-     - 149.532
+     - 145.308
+   * - north
+     - ``s_axil_arready``
+     - out
+     - M5
+     - 1
+     - 145.404
+   * - north
+     - ``s_axil_rvalid``
+     - out
+     - M5
+     - 1
+     - 145.500
+   * - north
+     - ``s_axil_araddr[11:0]``
+     - in
+     - M5
+     - 12
+     - 145.692 to 224.604
    * - north
      - ``s_axil_rdata[31:0]``
      - out
      - M5
      - 32
-     - 149.724 to 157.404
+     - 146.076 to 154.140
+   * - north
+     - ``s_axil_awvalid``
+     - in
+     - M5
+     - 1
+     - 146.940
+   * - north
+     - ``s_axil_bresp[1:0]``
+     - out
+     - M5
+     - 2
+     - 147.516 to 147.612
    * - north
      - ``s_axil_arvalid``
      - in
      - M5
      - 1
-     - 150.012
+     - 147.708
+   * - north
+     - ``s_axil_bready``
+     - in
+     - M5
+     - 1
+     - 147.804
    * - north
      - ``s_axil_rready``
      - in
      - M5
      - 1
-     - 153.948
+     - 150.684
    * - north
      - ``s_axil_rresp[1:0]``
      - out
      - M5
      - 2
-     - 154.044 to 154.140
+     - 150.780 to 150.876
    * - north
      - ``s_axil_wdata[31:0]``
      - in
      - M5
      - 32
-     - 154.236 to 157.212
+     - 150.972 to 153.948
    * - north
      - ``s_axil_wvalid``
      - in
      - M5
      - 1
-     - 157.308
+     - 154.044
    * - north
      - ``s_axil_wstrb[3:0]``
      - in
      - M5
      - 4
-     - 227.196 to 227.484
+     - 223.932 to 224.220
    * - east
      - ``m_axis_tdata[63:0]``
      - out
      - M4
      - 64
-     - 18.108 to 68.892
+     - 17.052 to 39.516
    * - east
      - ``m_axis_tkeep[7:0]``
      - out
      - M4
      - 8
-     - 68.604 to 90.684
+     - 27.324 to 72.924
    * - east
      - ``m_axis_tuser[15:0]``
      - out
      - M4
      - 16
-     - 73.116 to 98.460
+     - 36.540 to 79.164
    * - east
      - ``m_axis_tvalid``
      - out
      - M4
      - 1
-     - 75.996
+     - 69.468
    * - east
      - ``m_axis_tlast``
      - out
      - M4
      - 1
-     - 90.012
+     - 71.580
    * - west
      - ``s_axis_tdata[63:0]``
      - in
      - M4
      - 64
-     - 66.108 to 93.852
+     - 47.868 to 75.708
    * - west
      - ``s_axis_tvalid``
      - in
      - M4
      - 1
-     - 72.252
-   * - west
-     - ``core_rst_n``
-     - in
-     - M4
-     - 1
-     - 72.444
-   * - west
-     - ``s_axis_tready``
-     - out
-     - M4
-     - 1
-     - 72.540
+     - 54.204
    * - west
      - ``s_axis_tlast``
      - in
      - M4
      - 1
-     - 72.732
+     - 54.300
+   * - west
+     - ``core_rst_n``
+     - in
+     - M4
+     - 1
+     - 54.492
+   * - west
+     - ``s_axis_tready``
+     - out
+     - M4
+     - 1
+     - 54.588
 
-Die 267.840 x 136.080 um. Spans run west to east on the north and south edges and south to north on the east and west edges.
+Die 261.360 x 133.920 um. Spans run west to east on the north and south edges and south to north on the east and west edges.
 
 Supply
 ------
@@ -460,18 +457,18 @@ the M5 straps.
      - y (um)
    * - VDD
      - M7
-     - 25
+     - 24
      - 0.544
      - 10.800
-     - 5.504 to 264.704
-     - 2.151 to 133.929
+     - 5.504 to 253.904
+     - 2.151 to 131.769
    * - VSS
      - M7
-     - 25
+     - 24
      - 0.544
      - 10.800
-     - 4.320 to 263.520
-     - 2.151 to 133.929
+     - 4.320 to 252.720
+     - 2.151 to 131.769
 
 The abstract obstructs M1 to M7 over the whole block, M7 included, so the
 chip routes over the block on M8 and M9 only.
