@@ -7,60 +7,61 @@ with an LZ matcher and DEFLATE codes, and sends each block out 18 cycles
 after its last input beat, compressed or raw. It is built in ASAP7 at
 900 MHz, with 24 SRAM macros and six compare slots.
 
-![Routed dce, run route-4 (af19683), signal wires shown and supply grid hidden: hash and history banks along the north and south edges at the west, literal tables next, the four slot memories in the east band](doc/images/dce_layout.png)
+![Routed dce, run route-6, signal wires shown and supply grid hidden: hash and history banks along the north and south edges at the west, literal tables next, the four slot memories in the east band](doc/images/dce_layout.png)
 
-**Status: not signed off.** The whole sign-off run `full4` on the routed
-GDS of run `route-4` (RTL of 980de5e, flow of af19683) ends SIGNOFF OPEN:
-26 checks pass, and setup (-2.1 ps on one port-to-port path) and slew (one
-pin) are open. Its figures are recorded in `runs/signoff.csv`; run names
-are those of `runs/runs.csv`.
+**Status: revision A signed off.** The whole sign-off run `full5` on the
+routed GDS of run `route-6` (RTL and flow of 8ef9eaf) passes every check;
+its figures are recorded in `runs/signoff.csv`, and run names are those of
+`runs/runs.csv`. Revision B (the far-literals ECO) is not yet signed off
+(see below).
 
-**RTL freeze: declared at commit 980de5e.** From here an RTL change needs a
-reason from a report, a review or a failing test.
+**RTL freeze: declared at commit 8ef9eaf** (moved from 980de5e for the
+registered resets, `runs/reset-ports.rst`). From here an RTL change of
+revision A needs a reason from a report, a review or a failing test;
+revision B changes it only through `eco/revb.patch`.
 
-| Target (specification) | Measured | Run |
+| Target (specification) | Measured, revision A | Run |
 |---|---|---|
-| core_clk 1.111 ns at SS with 5% OCV, 30 ps setup uncertainty | WNS -2.1 ps, 1 endpoint (core_rst_n to s_axis_tready); every register-to-register path meets | `route-4`, full4 |
-| hold at FF, 8 ps uncertainty | +5.4 ps | `route-4`, full4 |
-| max slew 0.32 ns | 1 pin over at SS (335 ps), none at TT and FF | `route-4`, full4 |
-| one block per 1,040 cycles at most | 1,036 cycles | bench `workload`, 980de5e |
-| first output beat at most 20 cycles after the last input beat, the same for every block | 18 cycles, every block | bench, all runs, 980de5e |
-| outline about 2:1, 50% utilization | core 263.52 x 131.76 um, 47.6% | `route-4`, full4 |
-| SLVT at most 25% of cells | 126 of 39,817 cells | `route-4`, own checks |
-| about 50,000 cells, 24 SRAMs | 39,817 placed, 24 macros | `route-4`, full4 |
-| static IR drop within 3% | 2.31% (178.8 mW workload) | `route-4`, full4 |
-| routing M2 to M7, DRC and LVS | 0 router violations, DRC and LVS pass | `route-4`, full4 |
-| final netlist against the RTL (rtl check) | pass; 6 of 15,142 points by 20,000 random cycles | `route-4`, full4 |
-| sign-off (`signoff run signoff/dce.toml`) | open: slack, electrical | `route-4`, full4 |
+| core_clk 1.111 ns at SS with 5% OCV, 30 ps setup uncertainty | setup +13.5 ps (func SS); +219.8 ps TT, +324.7 ps FF | `route-6`, full5 |
+| hold at every corner, 8 ps uncertainty | +5.1 ps (FF) | `route-6`, full5 |
+| max slew 0.32 ns, capacitance | no pin over at any corner | `route-6`, full5 |
+| no path from an input port to an output port | none (`make check-port-paths`) | 8ef9eaf |
+| one block per 1,040 cycles at most | 1,036 cycles | bench `workload`, 8ef9eaf |
+| first output beat at most 20 cycles after the last input beat, the same for every block | 18 cycles, every block | bench, all runs, 8ef9eaf |
+| die at most 35,200 um2, outline about 2:1, 50% utilization | die 261.36 x 133.92 um (35,001 um2), core 257.04 x 129.60 um, 49.7% | `route-6`, full5 |
+| SLVT at most 25% of cells | 590 of 39,424 cells | `route-6`, own checks |
+| planned size | estimate about 50,000; corrected plan about 40,000 (`runs/slot-count.rst`); measured 39,424 placed cells, 24 macros | `route-6`, full5 |
+| static IR drop within 3% | 2.49% (179.2 mW workload) | `route-6`, full5 |
+| routing M2 to M7, DRC and LVS | 0 router violations, DRC and LVS pass | `route-6`, full5 |
+| final netlist against the RTL (rtl and equiv checks) | pass | `route-6`, full5 |
+| sign-off (`signoff run signoff/dce.toml`) | SIGNOFF PASS | `route-6`, full5 |
 
-Coverage is 100% of lines and 99.6% of branches (CI runs the coverage
+Coverage is 100% of lines and 99.65% of branches (CI runs the coverage
 check, whose bar is 90% of each); mutants 29 of 30 and 20 of 20 (control)
-are caught. The own checks (scan shift through all 16 chains, four-state
-run, utilization, SLVT share) pass on route-4.
+are caught, and the one survivor (`xb_ask` reset) is proved equivalent by
+`make mutant-proof`. The own checks (scan shift through all 16 chains,
+four-state run, utilization, SLVT share) pass on route-6.
 
 ## Closed and open
 
 Closed:
 
-* specification, interface and design review (`doc/`)
+* specification, interface and design review, with the reset review R1 to R4 and the revision B review B1 to B8 (`doc/`)
 * cycle-accurate model with decoder (`model/`)
-* RTL of every unit at full size, COMPARE_SLOTS = 6 (`rtl/`), frozen at 980de5e
+* RTL of every unit at full size, COMPARE_SLOTS = 6 (`rtl/`), frozen at 8ef9eaf
+* registered resets and handshake flops: no port-to-port path (`runs/reset-ports.rst`)
 * select in its closing form, proved equal to the plain form (`make select-proof`)
 * self-checking testbench, twelve runs, with the model's vectors (`tb/`, `tests/cases/`)
 * constraints for the func and shift modes (`constraints/`)
-* flow from synthesis to GDS: floorplan, scan swap and 16 chains, spares, power grid, placement, clock trees, routing, fill (`flow/`)
-* whole sign-off run on the routed GDS in both modes and at every corner (`make signoff`), with the rtl check now passing (`runs/rtl-freeze.rst`)
+* flow from synthesis to GDS on the 50% outline: floorplan with macros on the M4 tracks, scan swap and 16 chains, spares, power grid, placement, clock trees, routing, post-route repair, fill (`flow/`, `runs/closure.rst`)
+* whole sign-off of revision A: SIGNOFF PASS (`make signoff`)
 * own checks: scan shift through every chain, four-state run, utilization and Vt share (`make own-checks`)
+* revision B patch, model and bench, passing on the patched copy (`eco/`, `make eco-tree`)
+* hand-off views of revision A (`make handoff-a`) and integration notes (`doc/integration.rst`)
 
-Open (each is listed in `signoff/pending`):
+Open:
 
-* setup at SS, -2.1 ps from core_rst_n to s_axis_tready (the reset gate of
-  the stream handshake, which the interface makes combinational)
-* one pin over the 0.32 ns slew limit at SS (no repair after detailed
-  routing yet)
-* placed size: 39,817 cells against about 50,000 planned (see
-  `runs/slot-count.rst`)
-* the revision B ECO and the hand-off views are not built
+* revision B: ECO on the routed database, its sign-off and its views
 
 ## Use
 
