@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 8
 include flow/flow.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/eco_flow.mk
 include signoff/scripts/checks.mk
 
 RTL = rtl/dce_pkg.sv $(filter-out rtl/dce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -46,13 +47,17 @@ CI_STEPS = model-check select-proof mutant-proof function check-port-paths place
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Whole sign-off from the committed files: every stage, the sign-off command, then our own checks.
-# Both always run, and make fails if either does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Whole sign-off from the committed files, revision A and then revision B: every stage and the ECO,
+# the sign-off command, then our own checks on each. Every step runs, and make fails if any does.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final netlist
+signoff: final netlist eco-tree eco-revb
 	status=0; \
 	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run signoff/dce_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_BUILD)/6_eco.v CHECK_ODB=$(ECO_BUILD)/6_eco.odb \
+	  CHECK_BUILD=build/checks_eco || status=1; \
 	exit $$status
 
 # Layout picture for the README (needs xvfb-run and ImageMagick, from Debian's xvfb and imagemagick).

@@ -38,16 +38,16 @@ output. The divider's clock-to-output delay lies in the ``cfg_clk`` branch
 only, so the chip tree must balance that branch, divider included, against
 the ``core_clk`` branch to the block.
 
-The crossings set how far apart the two pins may be. On route-4 with both
+The crossings set how far apart the two pins may be. On route-6 with both
 pins in phase, the tightest crossing from ``core_clk`` to ``cfg_clk`` kept
-5.7 ps of hold and the tightest one back kept 30.8 ps (FF, beyond the 8 ps
-hold uncertainty). ``cfg_clk`` must therefore reach its pin at most 5 ps after
-``core_clk`` reaches its own, and at most 30 ps before. Setup across the
-crossings has 51 ps or more at SS and is not the limit.
+19.0 ps of hold and the tightest one back kept 26.9 ps (FF, beyond the 8 ps
+hold uncertainty). ``cfg_clk`` must therefore reach its pin at most 19 ps after
+``core_clk`` reaches its own, and at most 26 ps before. Setup across the
+crossings has 214 ps or more at SS and is not the limit.
 
 The block's clock trees start at its pins. The latencies below, from the
 pin to the registers' clock pins, are those of the Liberty views and of the
-sign-off run full4 on route-4. The port budgets count from the mean.
+sign-off run full5 on route-6. The port budgets count from the mean.
 
 .. list-table::
    :header-rows: 1
@@ -59,34 +59,34 @@ sign-off run full4 on route-4. The port budgets count from the mean.
      - Longest (ps)
    * - ``core_clk``
      - SS
-     - 195
-     - 278
-     - 330
+     - 167
+     - 283
+     - 331
    * - ``core_clk``
      - TT
-     - 148
-     - 204
-     - 249
+     - 126
+     - 208
+     - 248
    * - ``core_clk``
      - FF
-     - 121
-     - 163
-     - 204
+     - 102
+     - 165
+     - 202
    * - ``cfg_clk``
      - SS
-     - 293
-     - 308
-     - 310
+     - 271
+     - 286
+     - 286
    * - ``cfg_clk``
      - TT
-     - 215
-     - 226
-     - 227
+     - 199
+     - 209
+     - 211
    * - ``cfg_clk``
      - FF
-     - 170
-     - 178
-     - 180
+     - 157
+     - 165
+     - 167
 
 Resets
 ------
@@ -477,8 +477,8 @@ Power and IR drop
 -----------------
 
 The supply is 0.7 V at TT (0.63 V at SS, 0.77 V at FF). With the
-testbench's functional workload the block takes 178.8 mW at TT (sign-off run
-full4 on route-4), about 255 mA, of which 166.2 mW is in the 24 macros. The
+testbench's functional workload the block takes 179.2 mW at TT (sign-off run
+full5 on route-6), about 256 mA, of which 166.2 mW is in the 24 macros. The
 macros' share is their Liberty power at the workload (100.2 mW) and the
 estimates that the sign-off configuration adds to each instance:
 
@@ -511,7 +511,7 @@ estimates that the sign-off configuration adds to each instance:
      - 66
 
 The block's share of the IR drop is 3% of the supply (21 mV at TT), from
-its M7 straps to any cell, at that power. Route-4 drops 2.31% (16.1 mV) with
+its M7 straps to any cell, at that power. Route-6 drops 2.49% (17.4 mV) with
 every strap fed. The chip's own drop down to the straps comes on top of this
 and belongs to the chip's budget.
 
@@ -524,11 +524,13 @@ These figures rest on them and are estimates:
 
 * setup and hold of every path into or out of a macro, which includes the
   SRAM read paths and the hold buffers on the macros' inputs;
-* the macros' 166.2 mW, and with it the block's 178.8 mW and its 2.31% IR
-  drop;
-* the Liberty views' arcs of ``core_rst_n``, the only port whose paths met
-  macro pins in route-4. The other ports' arcs run through standard cells
-  and the clock trees alone, and no macro reaches an output port.
+* the macros' 166.2 mW, and with it the block's 179.2 mW and its 2.49% IR
+  drop.
+
+The Liberty views' port arcs do not rest on the macros. In route-6 no
+port's paths meet a macro pin, since each reset port drives only its reset
+register and handshake flops, and no macro reaches an output port. Every
+port's arcs run through standard cells and the clock trees alone.
 
 Revision B
 ----------
@@ -607,9 +609,12 @@ its own.
 The SDC files stand alone. They source no file and use no variable, and the
 port delays name, as ``-reference_pin``, the register whose clock arrival is
 nearest the mean at all three corners, so one file serves every corner.
-Timed again with these files, route-4 gives sign-off's slack in both modes
-at all three corners (setup -2.1, 29.7 and 46.3 ps in the functional mode at
-SS, TT and FF, hold 19.6, 14.5 and 5.4 ps).
+Timed again with these files, route-6 gives sign-off's hold in both modes
+at all three corners (15.2, 13.5 and 5.1 ps at SS, TT and FF) and its setup
+within 0.6 ps (13.5, 219.8 and 324.6 ps in the functional mode, where
+sign-off has 13.5, 219.8 and 324.7 ps). Setup differs only where an input
+port sets it, since sign-off takes as reference the register nearest the
+mean at each corner separately.
 
 After writing, the target checks that every view exists and is not empty,
 and that neither SDC has a ``source`` command, a folder of the build machine

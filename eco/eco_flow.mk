@@ -1,0 +1,70 @@
+# Revision B on revision A's routed database: synthesis of the patched RTL, logic patch, post-route
+# repair, fill and the hand-off files
+
+ECO_BUILD ?= build/eco
+ECO_START ?= build/flow/6_final.odb
+ECO_REFERENCE ?= build/flow/1_synth.odb
+ECO_TREE ?= $(ECO_BUILD)/tree
+ECO_PATCH ?= eco/revb_patch.v
+ECO_RTL = $(ECO_TREE)/rtl/dce_pkg.sv $(filter-out $(ECO_TREE)/rtl/dce_pkg.sv,$(sort $(wildcard $(ECO_TREE)/rtl/*.sv)))
+ECO_OPENROAD = FLOW_BUILD=$(ECO_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) openroad -no_init -no_splash \
+  -threads $(FLOW_THREADS) -exit
+
+# synthesis of the patched RTL
+# The flow's own rule runs in a make of its own, and its content stamps decide whether synthesis
+# reruns, so the ECO stage follows the netlist only when it changes.
+$(ECO_BUILD)/synth/1_synth.odb: FORCE
+	@test -f $(ECO_TREE)/rtl/dce.sv || { echo "no patched RTL in $(ECO_TREE): run make -f eco/eco.mk eco-tree first"; exit 1; }
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(ECO_BUILD)/synth FLOW_RTL="$(ECO_RTL)" $@
+
+# logic patch, incremental placement and routing
+$(ECO_BUILD)/5_eco.odb: $(ECO_START) $(ECO_REFERENCE) $(ECO_BUILD)/synth/1_synth.odb $(FLOW_COMMON) \
+    $(FLOW_SCRIPTS)/eco_revb.tcl $(FLOW_SCRIPTS)/eco_logic.tcl $(ECO_PATCH)
+	mkdir -p $(ECO_BUILD)/logs
+	ECO_START=$(ECO_START) ECO_REFERENCE=$(ECO_REFERENCE) ECO_NETLIST=$(ECO_BUILD)/synth/1_synth.odb \
+	  ECO_PATCH=$(ECO_PATCH) FLOW_SDC=$(FLOW_SDC) $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/5_eco.log \
+	  $(FLOW_SCRIPTS)/eco_revb.tcl
+
+# post-route repair, one mode a session, each on an extraction of its own, as in the flow
+$(ECO_BUILD)/%.spef: $(ECO_BUILD)/%.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl
+	EXTRACT_FROM=$< EXTRACT_SPEF=$@ EXTRACT_STAGE=$* FLOW_SDC=$(FLOW_SDC) $(ECO_OPENROAD) \
+	  -log $(ECO_BUILD)/logs/$*_extract.log $(FLOW_SCRIPTS)/extract.tcl
+
+$(ECO_BUILD)/5_2_func.odb: $(ECO_BUILD)/5_eco.odb $(ECO_BUILD)/5_eco.spef $(FLOW_COMMON) \
+    $(FLOW_SCRIPTS)/repair_postroute.tcl
+	REPAIR_MODE=func REPAIR_FROM=$< REPAIR_SPEF=$(ECO_BUILD)/5_eco.spef REPAIR_TO=$@ FLOW_SDC=$(FLOW_SDC) \
+	  $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/5_2_func.log $(FLOW_SCRIPTS)/repair_postroute.tcl
+
+$(ECO_BUILD)/5_2_repair.odb: $(ECO_BUILD)/5_2_func.odb $(ECO_BUILD)/5_2_func.spef constraints/dce_shift.sdc \
+    $(FLOW_SCRIPTS)/repair_postroute.tcl
+	REPAIR_MODE=shift REPAIR_FROM=$< REPAIR_SPEF=$(ECO_BUILD)/5_2_func.spef REPAIR_TO=$@ \
+	  FLOW_SDC=constraints/dce_shift.sdc $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/5_2_shift.log \
+	  $(FLOW_SCRIPTS)/repair_postroute.tcl
+
+# fill and netlist by the flow's own scripts, which name their files 6_final
+$(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/5_2_repair.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/final_netlist.tcl \
+    $(FLOW_SCRIPTS)/eco_changes.tcl
+	FLOW_SDC=$(FLOW_SDC) $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/6_final.log $(FLOW_SCRIPTS)/final.tcl
+	FLOW_BUILD=$(ECO_BUILD) FLOW_SCRIPTS=$(FLOW_SCRIPTS) openroad -no_init -no_splash -threads 1 -exit \
+	  -log $(ECO_BUILD)/logs/6_final_netlist.log $(FLOW_SCRIPTS)/final_netlist.tcl
+	for kind in def v spef; do mv $(ECO_BUILD)/6_final.$$kind $(ECO_BUILD)/6_eco.$$kind; done
+	mv $(ECO_BUILD)/6_final.odb $@
+	ECO_START=$(ECO_START) ECO_RESULT=$@ FLOW_SDC=$(FLOW_SDC) $(ECO_OPENROAD) \
+	  -log $(ECO_BUILD)/logs/6_eco_changes.log $(FLOW_SCRIPTS)/eco_changes.tcl
+
+$(ECO_BUILD)/6_eco.def $(ECO_BUILD)/6_eco.v: $(ECO_BUILD)/6_eco.odb
+	@test -f $@
+
+# The technology file is written beside the DEF, as in the flow.
+$(ECO_BUILD)/6_eco.gds: $(ECO_BUILD)/6_eco.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(ECO_BUILD)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(ECO_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dce -rd in_def=$< \
+	  -rd in_files="$(FLOW_GDS)" -rd seal_file= -rd out_file=$(@:.gds=_partial.gds) -rd tech_file=$(ECO_BUILD)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/logs/6_eco_gds.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/6_eco_gds.log; exit 1; }
+	mv $(@:.gds=_partial.gds) $@
+
+.PHONY: eco-revb FORCE
+eco-revb: $(ECO_BUILD)/6_eco.odb $(ECO_BUILD)/6_eco.v $(ECO_BUILD)/6_eco.gds
+FORCE:
