@@ -9,11 +9,13 @@ after its last input beat, compressed or raw. It is built in ASAP7 at
 
 ![Routed dce, run route-6, signal wires shown and supply grid hidden: hash and history banks along the north and south edges at the west, literal tables next, the four slot memories in the east band](doc/images/dce_layout.png)
 
-**Status: revision A signed off.** The whole sign-off run `full5` on the
-routed GDS of run `route-6` (RTL and flow of 8ef9eaf) passes every check;
-its figures are recorded in `runs/signoff.csv`, and run names are those of
-`runs/runs.csv`. Revision B (the far-literals ECO) is not yet signed off
-(see below).
+**Release 1.0: commit c79a6c2 (revision A).** Revision A is signed off:
+`signoff run signoff/dce.toml --record` from a clean checkout of c79a6c2
+(run `release-a`, on the routed database of run `route-6`, RTL and flow of
+8ef9eaf) ends in SIGNOFF PASS with 27 checks passed, and the own checks pass
+(3 of 3). Its figures are in `runs/signoff.csv`; run names are those of
+`runs/runs.csv`. **Revision B (the far-literals ECO) is not signed off:** its
+ECO database misses setup by about 275 ps (see *Revision B* below).
 
 **RTL freeze: declared at commit 8ef9eaf** (moved from 980de5e for the
 registered resets, `runs/reset-ports.rst`). From here an RTL change of
@@ -34,7 +36,7 @@ revision B changes it only through `eco/revb.patch`.
 | static IR drop within 3% | 2.49% (179.2 mW workload) | `route-6`, full5 |
 | routing M2 to M7, DRC and LVS | 0 router violations, DRC and LVS pass | `route-6`, full5 |
 | final netlist against the RTL (rtl and equiv checks) | pass | `route-6`, full5 |
-| sign-off (`signoff run signoff/dce.toml`) | SIGNOFF PASS | `route-6`, full5 |
+| sign-off (`signoff run signoff/dce.toml`) | SIGNOFF PASS | `route-6`, full5 and release-a |
 
 Coverage is 100% of lines and 99.65% of branches (CI runs the coverage
 check, whose bar is 90% of each); mutants 29 of 30 and 20 of 20 (control)
