@@ -35,11 +35,16 @@ $(ECO_BUILD)/5_2_func.odb: $(ECO_BUILD)/5_eco.odb $(ECO_BUILD)/5_eco.spef $(FLOW
 	REPAIR_MODE=func REPAIR_FROM=$< REPAIR_SPEF=$(ECO_BUILD)/5_eco.spef REPAIR_TO=$@ FLOW_SDC=$(FLOW_SDC) \
 	  $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/5_2_func.log $(FLOW_SCRIPTS)/repair_postroute.tcl
 
-$(ECO_BUILD)/5_2_repair.odb: $(ECO_BUILD)/5_2_func.odb $(ECO_BUILD)/5_2_func.spef constraints/dce_shift.sdc \
+$(ECO_BUILD)/5_2_shift.odb: $(ECO_BUILD)/5_2_func.odb $(ECO_BUILD)/5_2_func.spef constraints/dce_shift.sdc \
     $(FLOW_SCRIPTS)/repair_postroute.tcl
 	REPAIR_MODE=shift REPAIR_FROM=$< REPAIR_SPEF=$(ECO_BUILD)/5_2_func.spef REPAIR_TO=$@ \
 	  FLOW_SDC=constraints/dce_shift.sdc $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/5_2_shift.log \
 	  $(FLOW_SCRIPTS)/repair_postroute.tcl
+
+# Clock-tree cells that the repair's legalization moved go back to revision A's places.
+$(ECO_BUILD)/5_2_repair.odb: $(ECO_BUILD)/5_2_shift.odb $(ECO_START) $(FLOW_SCRIPTS)/eco_clock_restore.tcl
+	ECO_START=$(ECO_START) RESTORE_FROM=$< RESTORE_TO=$@ FLOW_SDC=$(FLOW_SDC) $(ECO_OPENROAD) \
+	  -log $(ECO_BUILD)/logs/5_2_restore.log $(FLOW_SCRIPTS)/eco_clock_restore.tcl
 
 # fill and netlist by the flow's own scripts, which name their files 6_final
 $(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/5_2_repair.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/final_netlist.tcl \

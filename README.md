@@ -61,9 +61,32 @@ Closed:
 * revision B patch, model and bench, passing on the patched copy (`eco/`, `make eco-tree`)
 * hand-off views of revision A (`make handoff-a`) and integration notes (`doc/integration.rst`)
 
+* revision B ECO on revision A's routed database (`make eco-revb`, `runs/eco-revb.rst`): 81 cells added, 12 moved, setup closed by the post-route repair
+
 Open:
 
-* revision B: ECO on the routed database, its sign-off and its views
+* revision B is not signed off: its sign-off run passed 28 checks and failed frozen on one clock leaf buffer that the repair's legalization moved 0.108 um (`signoff/pending`); the restoring stage `eco_clock_restore.tcl` is written and its run had not finished when this was committed
+* revision B's hand-off views (`make handoff-b`) wait for that run
+
+Noticed and left alone: the post-route repair stage routes a handful of nets
+with whole-design passes of the detailed router (about 7 minutes each); 6 of
+15,166 rtl compare points (slot age matrix bits) rest on 20,000 random cycles,
+not a proof; the ECO stage's dependencies are file dates, not content
+digests as in the flow, so a fresh checkout reruns it.
+
+## Revision B
+
+Revision B sends a 4-byte match whose distance is over 256 bytes as four
+literals when CTRL bit 8 (FAR_LITERALS, reset 0) is set; with the bit clear
+it behaves exactly as revision A (specification, *Far literals*). It is
+built from revision A's routed database by a scripted ECO, not by the flow.
+
+| Figure | Revision B | Run |
+|---|---|---|
+| cells added / moved (goals 150 / 300) | 81 / 12 (2 spares removed, 136 resized) | `eco-1` |
+| setup, func SS | +8.6 ps (flow extraction after repair; -274.7 ps before) | `eco-1` |
+| hold | +5.1 ps (sign-off: +5.1 ps) | `eco-1` |
+| sign-off (`signoff run signoff/dce_eco.toml`) | 28 checks pass; frozen fails (one clock buffer moved) | `eco-1` |
 
 ## Use
 
@@ -71,17 +94,22 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-check, the select proof, the sign-off groups that
+It runs the model's self-check, the select proof, the `xb_ask` mutant proof, the sign-off groups that
 need only the sources (`signoff run signoff/dce.toml --only
-lock,design,bench,coverage,mutants`), the flow through placement, the
+lock,design,bench,coverage,mutants`), the port-path check on the synthesized netlist, the flow through placement, the
 floorplan and scan check, and `signoff run --early` on the placed database.
 It takes about 15 minutes on 8 cores.
 
 Other targets: `make vectors` (bench vectors from the model), `make synth`,
-`make floorplan`, `make place`, `make cts`, `make route`, `make final`,
-`make signoff` (every stage, the whole sign-off run and the own checks,
-about 1.5 hours on 8 cores), `make own-checks`, `make picture` (the routed
-layout for this README).
+`make floorplan`, `make place`, `make cts`, `make route`, `make repair`
+(post-route repair), `make final`, `make check-port-paths`, `make
+mutant-proof`, `make eco-tree` (revision B's patched copy) and `make
+eco-revb` (the ECO on the routed database), `make handoff` (GDS, netlists,
+LEF, Liberty and SPEF at SS, TT and FF, and standalone SDCs, for both
+revisions, in `build/handoff/`), `make signoff` (every stage and the ECO,
+then the whole sign-off run and the own checks for revision A and then B;
+about 3 hours on 8 cores from an empty `build/`), `make own-checks`, `make
+picture` (the routed layout for this README).
 
 Build results go to `build/`, which may be a link to a cache folder. Each
 flow stage reruns only when the content of its inputs changes.
