@@ -64,6 +64,25 @@ The stage ``eco_clock_restore.tcl`` now puts every clock-net cell that moved
 back where revision A has it, fixes it there, lets only the cells that
 overlap it move, and routes the nets of every moved cell again.
 
+The restore stage, run on eco-1's repaired database, found the two cells and
+routed the 15 nets of every moved cell again (184 router violations after the
+first pass, 0 after the seventh):
+
+.. code-block:: text
+
+   clock restore: 2 clock cells moved by repair: clkbuf_leaf_95_core_clk_regs {u_tag_pipe.xb_beat\[4\]$_DFF_P_}
+   clock restore: 15 nets routed again
+
+Fill, netlist and GDS followed (``make eco-revb -o build/eco/5_eco.odb``, so
+that the ECO stage itself was not redone; see the caveat). The flow's final
+report gives setup +8.0 ps and hold +5.0 ps. The sign-off run then passed
+every check but frozen, which failed only because its pending row was still
+listed; without the row, run ``release-b`` is the recorded one. The own
+checks pass on the ECO netlist: scan shift through all 16 chains (chain 15
+with 163 flops, ``u_regs.far_literals`` among them, and chain 9 with
+``u_select.far_block``), the four-state run, utilization 49.7% and SLVT
+278 of 39,503 cells.
+
 Caveat
 ------
 

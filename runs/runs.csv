@@ -12,4 +12,4 @@ route-4,2026-12-24,af19683,GDS,6,39817,5191,47.6,-2.1,-2.1,5.4,0,0,rtl-freeze.rs
 repair-test,2026-12-24,1197488,post-route repair (stopped),6,39817,5191,47.6,-2.1,-2.1,5.4,0,,closure.rst
 route-5,2026-12-24,1197488,global route (detailed route stopped),6,39361,5222,49.7,10.7,0.0,11.7,0,,closure.rst
 route-6,2026-12-24,8ef9eaf,GDS,6,39424,5230,49.7,13.5,0.0,5.1,0,0,closure.rst
-eco-1,2026-12-24,73b5244,ECO on route-6 (GDS),6,39503,5240,49.7,8.6,0.0,5.1,0,0,eco-revb.rst
+eco-1,2026-12-24,2ff37f6,ECO on route-6 with clock restore (GDS),6,39503,5240,49.7,8.0,0.0,5.0,0,0,eco-revb.rst

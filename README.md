@@ -9,13 +9,18 @@ after its last input beat, compressed or raw. It is built in ASAP7 at
 
 ![Routed dce, run route-6, signal wires shown and supply grid hidden: hash and history banks along the north and south edges at the west, literal tables next, the four slot memories in the east band](doc/images/dce_layout.png)
 
-**Release 1.0: commit c79a6c2 (revision A).** Revision A is signed off:
+**Release 1.0: the commit that adds this line (after 2ff37f6), both revisions signed off.** Revision A:
 `signoff run signoff/dce.toml --record` from a clean checkout of c79a6c2
 (run `release-a`, on the routed database of run `route-6`, RTL and flow of
 8ef9eaf) ends in SIGNOFF PASS with 27 checks passed, and the own checks pass
-(3 of 3). Its figures are in `runs/signoff.csv`; run names are those of
-`runs/runs.csv`. **Revision B (the far-literals ECO) is not signed off:** its
-ECO database misses setup by about 275 ps (see *Revision B* below).
+(3 of 3). Revision B: `signoff run signoff/dce_eco.toml --record` (run
+`release-b`, on the ECO database of run `eco-1` with its clock-cell restore,
+flow scripts as committed in 2ff37f6) ends in SIGNOFF PASS, and the own
+checks pass on its netlist (scan shift shows `u_regs.far_literals` in chain
+15 and `u_select.far_block` in chain 9). Figures are in `runs/signoff.csv`;
+run names are those of `runs/runs.csv`. The revision B run was made in the
+working tree, not in a fresh clone, and `make signoff` as a whole (both
+levels in one command) was not run in this form.
 
 **RTL freeze: declared at commit 8ef9eaf** (moved from 980de5e for the
 registered resets, `runs/reset-ports.rst`). From here an RTL change of
@@ -59,14 +64,15 @@ Closed:
 * whole sign-off of revision A: SIGNOFF PASS (`make signoff`)
 * own checks: scan shift through every chain, four-state run, utilization and Vt share (`make own-checks`)
 * revision B patch, model and bench, passing on the patched copy (`eco/`, `make eco-tree`)
-* hand-off views of revision A (`make handoff-a`) and integration notes (`doc/integration.rst`)
+* hand-off views of both revisions (`make handoff`: GDS, netlists, LEF, Liberty and SPEF at SS, TT and FF, standalone SDCs; built, not committed) and integration notes (`doc/integration.rst`)
+* whole sign-off of revision B: SIGNOFF PASS
 
 * revision B ECO on revision A's routed database (`make eco-revb`, `runs/eco-revb.rst`): 81 cells added, 12 moved, setup closed by the post-route repair
 
 Open:
 
-* revision B is not signed off: its sign-off run passed 28 checks and failed frozen on one clock leaf buffer that the repair's legalization moved 0.108 um (`signoff/pending`); the restoring stage `eco_clock_restore.tcl` is written and its run had not finished when this was committed
-* revision B's hand-off views (`make handoff-b`) wait for that run
+* nothing in `signoff/pending`
+* `eco_revb.tcl` gained a final re-proof step after eco-1 ran it, so eco-1's database comes from the script without that step; the next `make eco-revb` from a clean checkout reruns the ECO stage with the committed script (not yet done)
 
 Noticed and left alone: the post-route repair stage routes a handful of nets
 with whole-design passes of the detailed router (about 7 minutes each); 6 of
@@ -83,10 +89,12 @@ built from revision A's routed database by a scripted ECO, not by the flow.
 
 | Figure | Revision B | Run |
 |---|---|---|
-| cells added / moved (goals 150 / 300) | 81 / 12 (2 spares removed, 136 resized) | `eco-1` |
-| setup, func SS | +8.6 ps (flow extraction after repair; -274.7 ps before) | `eco-1` |
-| hold | +5.1 ps (sign-off: +5.1 ps) | `eco-1` |
-| sign-off (`signoff run signoff/dce_eco.toml`) | 28 checks pass; frozen fails (one clock buffer moved) | `eco-1` |
+| cells added / moved (goals 150 / 300) | 81 / 12 (2 spares removed, 136 resized) | `eco-1`, release-b |
+| setup, func SS | +8.0 ps (-274.7 ps before the post-route repair) | `eco-1`, release-b |
+| hold | +5.0 ps | `eco-1`, release-b |
+| die, utilization | 35,001 um2, 49.7%; 39,503 placed cells | `eco-1`, release-b |
+| IR drop, power | 2.49%, 179.2 mW | `eco-1`, release-b |
+| sign-off (`signoff run signoff/dce_eco.toml`) | SIGNOFF PASS (29 checks) | `eco-1`, release-b |
 
 ## Use
 
