@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/eco_flow.mk
+include eco/eco_a1.mk
 include signoff/scripts/checks.mk
 
 RTL = rtl/dce_pkg.sv $(filter-out rtl/dce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -47,17 +48,20 @@ CI_STEPS = model-check select-proof mutant-proof function check-port-paths place
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Whole sign-off from the committed files, revision A and then revision B: every stage and the ECO,
-# the sign-off command, then our own checks on each. Every step runs, and make fails if any does.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Whole sign-off from the committed files, revision A, then revision B and revision A1: every stage
+# and both ECOs, the sign-off command, then our own checks on each. Every step runs, and make fails
+# if any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final netlist eco-tree eco-revb
+signoff: final netlist eco-tree eco-vectors eco-revb a1-tree a1-vectors eco-a1
 	status=0; \
 	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run signoff/dce_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_BUILD)/6_eco.v CHECK_ODB=$(ECO_BUILD)/6_eco.odb \
 	  CHECK_BUILD=build/checks_eco || status=1; \
+	$(SIGNOFF) run signoff/dce_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(A1_BUILD)/6_a1.v CHECK_ODB=$(A1_BUILD)/6_a1.odb \
+	  CHECK_BUILD=build/checks_a1 || status=1; \
 	exit $$status
 
 # Layout picture for the README (needs xvfb-run and ImageMagick, from Debian's xvfb and imagemagick).

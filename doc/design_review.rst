@@ -294,3 +294,76 @@ in every cycle.
        match becomes a 4-byte one later.
      - ``matches`` (5-byte matches at distance 257 at every lane),
        ``conflicts``
+
+Revision A1
+-----------
+
+Revision A1 (STATUS bit 3, ERROR, in the interface document, *Status* and
+*Counters*) was reviewed against the specification and the change itself.
+Its cases run in the revision A1 copy of the tree, where the run
+``counters`` ends with them. A1-3 to A1-5 concern the metal-only layout and
+are checks still to be made on the ECO's database, so their rows give no
+result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome or fix
+     - Covered by
+   * - A1-1
+     - A table read starts at cfg_clk edge K, the address of a STATUS read
+       is taken at K+1, and the table answer loads the shared read data
+       register at K+2 while the held read address is STATUS. If ERROR
+       were merged where the read data register is loaded, bit 3 of the
+       table entry would read 1. In the same way a cfg reset after a
+       STATUS read would load ERROR instead of 0.
+     - medium
+     - ERROR enters only the STATUS register value. The table answer and
+       the cfg reset load the read data register as in revision A, so the
+       entry comes back unchanged and the read data is 0 after a cfg
+       reset.
+     - ``counters`` (a table read followed at once by a STATUS read with
+       ERROR set, answered OKAY and SLVERR, with an entry whose bit 3 is
+       0; a cfg reset after a STATUS read with ERROR set and one at the
+       edge that executes a STATUS read); the testbench requires read data
+       0 after every cfg reset edge
+   * - A1-2
+     - A beat with an early tlast is taken at edge c, the first edge that
+       samples ``core_rst_n`` low. Its framing event falls at c+1, the
+       first edge at which the logic is reset, where the counters are
+       cleared and stay 0. ERROR set there would report a block that no
+       counter holds.
+     - low
+     - Core reset wins over an event, as for the counters, and only the
+       clear command gives way to one. An event at c still sets ERROR for
+       one cycle, and a STATUS read that executes at c+1 sees it with
+       BUSY and SWEEP. No event can fall on a later reset edge, since
+       ``s_axis_tready`` is low from cycle c+1.
+     - ``counters`` (a framing error and a length error at edges c and
+       c+1 of a core reset of minimum length, and one edge before, at and
+       after the edge of a clear)
+   * - A1-3
+     - The ECO connects the new flop and the STATUS bit through spare
+       cells with new metal only, so the touched nets can be long.
+     - medium
+     - Post-route slew, capacitance and setup of every touched net at SS
+       must be within the limits of revision A.
+     - Planned: the ECO's run record lists these figures for every
+       touched net.
+   * - A1-4
+     - A metal-only change must leave every cell of revision A as it is.
+     - high
+     - The frozen figures of the sign-off run must show cells_added,
+       cells_removed, cells_resized and cells_moved all 0.
+     - Planned: the sign-off run of revision A1.
+   * - A1-5
+     - Revision A1 must be built on exactly the revision A database whose
+       base layers were released.
+     - high
+     - The base layers of both must be identical.
+     - Planned: a layer-by-layer XOR of revision A's GDS from the release
+       run against the one that revision A1 was developed on.

@@ -551,16 +551,40 @@ those in ``build/handoff/A``. Since only spare cells and wires change, the
 outline, pins and supply straps are expected to stay as they are; compare
 the two abstracts and pin tables before the swap.
 
+Revision A1
+-----------
+
+Revision A1 adds STATUS bit 3, ERROR, to revision A (interface document,
+*Status* and *Counters*). ERROR is set when a block is discarded for a
+framing or length error, and is cleared by a core reset and by the counter
+clear. In revisions A and B the bit reads 0, so software can tell A1 from A
+only once a block has been discarded. Nothing else changes at any port.
+
+A1 is a metal-only change on revision A's base layers. Every cell keeps
+its master, place and orientation, fill and taps included, and the new
+register is a spare flop that was already placed, clocked and in a scan
+chain. The masks that change are M1 to M7 and V1 to V6; every layer below
+M1 and V1 is revision A's, and the list comes from a layer-by-layer XOR of
+the two streams (``build/eco_a1/reports/masks.txt``). The chip selects
+revision A1 by taking the views in ``build/handoff/A1`` in place of those
+in ``build/handoff/A``. The outline, pins, pin order and clock tree are
+kept, so the abstract and pin tables match revision A's. The timing views
+differ from revision A's only through the rerouted wires of the nets that
+the change touched, none of which reaches a port. Compare the two Liberty
+views before the swap. Revision B does not contain A1.
+
 Views
 -----
 
 The hand-off views are written from the signed-off database by ``make
 handoff-a`` (revision A, from ``build/flow/6_final.odb`` and ``.gds``, into
-``build/handoff/A``) and ``make handoff-b`` (revision B, from
-``build/eco/6_eco.odb`` and ``.gds``, into ``build/handoff/B``). ``make
-handoff`` runs both. A target whose database is missing fails and names it,
-so ``make handoff`` fails until revision B's database exists. ``HANDOFF_A``
-and ``HANDOFF_B`` name another database by folder and stem (for example
+``build/handoff/A``), ``make handoff-b`` (revision B, from
+``build/eco/6_eco.odb`` and ``.gds``, into ``build/handoff/B``) and ``make
+handoff-a1`` (revision A1, from ``build/eco_a1/6_a1.odb`` and ``.gds``, into
+``build/handoff/A1``). ``make handoff`` runs all three. A target whose
+database is missing fails and names it, so ``make handoff`` fails until both
+ECO databases exist. ``HANDOFF_A``, ``HANDOFF_B`` and ``HANDOFF_A1`` name
+another database by folder and stem (for example
 ``HANDOFF_A=build/route4/6_final``), and ``HANDOFF_OUT`` another output
 folder. The views read the database as it stands and never rebuild it.
 With ``make -j4`` revision A takes about two minutes. The views are built,

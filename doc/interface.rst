@@ -219,8 +219,8 @@ edge n.
    * - ``core_rst_n``
      - Low at two consecutive rising edges of core_clk, so that a cfg_clk
        edge always sees the registered core reset
-     - Input, pipeline, buffers and output, counters, epoch, slot pointer.
-       Starts the hash sweep.
+     - Input, pipeline, buffers and output, counters, ERROR, epoch, slot
+       pointer. Starts the hash sweep.
    * - ``cfg_rst_n``
      - Low at one rising edge of cfg_clk (two core_clk cycles)
      - CTRL, THRESHOLD, TABLE_SEL, the AXI4-Lite state and the command
@@ -302,7 +302,8 @@ and ignore writes, with an OKAY response.
    * - 0x004
      - STATUS
      - RO
-     - Bit 0 IDLE, bit 1 BUSY, bit 2 SWEEP.
+     - Bit 0 IDLE, bit 1 BUSY, bit 2 SWEEP. Bit 3 ERROR in revision A1,
+       read as 0 in revisions A and B.
    * - 0x008
      - THRESHOLD
      - RW
@@ -315,7 +316,8 @@ and ignore writes, with an OKAY response.
    * - 0x010
      - COMMAND
      - WO
-     - Writing bit 0 as 1 clears all four counters. Reads as 0.
+     - Writing bit 0 as 1 clears all four counters (and ERROR in revision
+       A1). Reads as 0.
    * - 0x020
      - BLOCKS
      - RO
@@ -350,6 +352,12 @@ All three are formed from registers in cycle n, from their values after
 edge n-1, so SWEEP and BUSY rise in the cycle after the first edge that
 samples ``core_rst_n`` low.
 
+ERROR exists in revision A1. It tells software in one read that a block
+was discarded, which otherwise takes reads of FRAMING_ERRORS and
+LENGTH_ERRORS. ERROR is set at the edge at which either counter increments,
+and it is cleared and read as the counters are (*Counters*). Revision A1
+changes nothing else at any port.
+
 Counters
 ~~~~~~~~
 
@@ -359,6 +367,11 @@ the packet's first beat, n+18. A read returns the value held in the cycle
 before the cfg_clk edge that executes the read, so the 32 bits of a read
 are always from one core_clk cycle. When the clear command and an event meet
 in the same core_clk cycle, the counter becomes 1, so no event is lost.
+
+ERROR in STATUS follows the same rules. Core reset clears it and wins over
+an error at the same edge, as it does for the counters. The clear command
+clears it at the edge at which it clears the counters, and an error at that
+edge leaves it at 1. A cfg reset does not clear it.
 
 Far literals
 ~~~~~~~~~~~~
@@ -456,8 +469,9 @@ Where requests meet
      - Access is refused with SLVERR unless IDLE, so the tables never change
        while a block uses them.
    * - Counter clear and an event in one core_clk cycle
-     - The counter becomes 1.
-   * - Counter read and an event at the same edge
+     - The counter becomes 1. ERROR is 1 if the event is a framing or
+       length error.
+   * - Counter or ERROR read and an event at the same edge
      - The read returns the value before the event.
    * - Clear and events on either cfg_clk phase
      - Each command acts once, in the core_clk cycle after the cfg_clk edge
@@ -471,12 +485,15 @@ Where requests meet
    * - FAR_LITERALS written during a block
      - The value held at edge m+8, where edge m accepts the block's second
        beat, applies to the whole block.
+   * - Table read pending and a STATUS read address taken
+     - The table read returns the entry unchanged. ERROR appears only in
+       the STATUS read that follows.
    * - Table access in the core_clk cycle after a core reset
      - Refused, since SWEEP (and BUSY) is 1 for 128 more cycles.
    * - ``core_rst_n`` alone
      - Ends the open block and packet without output, sweeps the hash
-       banks, clears the counters. Configuration stays.
+       banks, clears the counters and ERROR. Configuration stays.
    * - ``cfg_rst_n`` alone
-     - Clears the configuration; the open block finishes. No false command
-       is made, since the core's toggle copy follows the toggle while
-       either domain is in reset.
+     - Clears the configuration; the open block finishes. The counters and
+       ERROR keep their values. No false command is made, since the core's
+       toggle copy follows the toggle while either domain is in reset.

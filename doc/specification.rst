@@ -419,11 +419,12 @@ ordinary paths with one core_clk period. Nothing in the block is
 asynchronous, and there is no synchronizer.
 
 Timing alone does not make a crossing correct, because cfg_clk samples only
-every second core_clk edge. The counters therefore sit on core_clk and are
-read as stable values, and commands cross as a toggle that becomes a single
-core_clk pulse (interface, *Commands to the core*). The cfg_clk registers
-read by the core (ENABLE, THRESHOLD, TABLE_SEL, FAR_LITERALS, the command
-fields) change only at cfg_clk edges and are used directly.
+every second core_clk edge. The counters (and ERROR in revision A1)
+therefore sit on core_clk and are read as stable values, and commands cross
+as a toggle that becomes a single core_clk pulse (interface, *Commands to
+the core*). The cfg_clk registers read by the core (ENABLE, THRESHOLD,
+TABLE_SEL, FAR_LITERALS, the command fields) change only at cfg_clk edges
+and are used directly.
 
 Each reset port is sampled by a reset register at its pin, and every unit
 takes the registered reset. A port drives besides only the handshake flops
@@ -617,5 +618,35 @@ match.
 
 Spare gates (NAND, NOR, inverters, multiplexers; inputs tied, dont_touch) are
 placed in clusters around select after global placement. Spare SDFHx1 flops
-are left without dont_touch, since that stops the tree builder, and some
-stand beside ``dce_regs`` on a cfg_clk leaf, where the new control bit lives.
+are left without dont_touch, since that stops the tree builder. Eight
+stand beside select on a core_clk leaf, and four beside ``dce_regs`` on a
+cfg_clk leaf, where revision B's control bit lives.
+
+Revision A1 sets STATUS bit 3, ERROR, when a block is discarded (interface,
+*Status* and *Counters*). It is made on revision A's base layers with these
+spare cells, and only the metal and via layers change, so every cell keeps
+its place and orientation, fillers and taps included. Revision B does not
+contain it, and its STATUS bit 3 reads 0. Revision A1 adds one flop and
+changes the next state of one bit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Register
+     - Clock
+     - Next state in revision A1
+   * - ``u_regs.u_core.status_error`` (new)
+     - core_clk
+     - 0 at core reset, else 1 when ``framing_error`` or ``length_error``
+       is high, else 0 when the clear command pulses
+       (``clear_counters``), else held.
+   * - ``u_regs.rdata[3]``
+     - cfg_clk
+     - ``status_error`` when a STATUS register read loads it, else as in
+       revision A.
+
+The read address register (``ar_addr``) takes the next read while a table
+read is pending, so a table answer can load ``rdata`` while the held address
+is STATUS. That answer carries the entry unchanged, and a cfg reset still
+loads 0, because ERROR enters only the STATUS register value.

@@ -161,3 +161,96 @@ with the reset of ``cmp_good`` removed instead, which must fail, and it does,
 with the match vectors apart at the first edge after a one-cycle reset. The
 sign-off report still counts the ``xb_ask`` mutant as a survivor, since only
 the tool's own prover can replace it.
+
+Revision A1
+-----------
+
+Revision A1 adds ERROR as STATUS bit 3 (interface, *Status* and
+*Counters*). The model keeps it as a core_clk flag next to the counters: a
+core reset clears it, a framing or length event sets it at the edge at which
+its counter increments, and otherwise the clear command clears it. A STATUS
+read returns it from the same cycle as the counters. The model's self-check
+adds the set edge, a clear at the event's edge and one edge either side, a
+core reset against an event, and a check in every cycle that ERROR is 1
+exactly when FRAMING_ERRORS or LENGTH_ERRORS is above 0.
+
+The testbench uses the same rule as its own check. A STATUS read must show
+ERROR when the lower bounds of the two error counters add up to more than 0,
+and must not show it when their upper bounds are both 0. IDLE is judged on
+bits 2:0, bits 31:4 must be 0, and the read data must be 0 in the two cycles
+after every cfg_clk edge at which the cfg logic is reset. The testbench
+takes its vectors from ``DCE_VECTORS`` as revision B's does, so a copy of the
+tree replays its own.
+
+The bench allows twelve runs, and all twelve are taken, so the cases are
+added to the end of ``counters`` (now 18,240 cycles). Every case checks the
+model's answers while the vectors are written, so a case whose event misses
+its edge stops the generator. Each event comes from a one-beat block with
+tlast (a framing error) or from 1,024 beats without tlast (a length error).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Stimulus in ``counters``
+   * - Framing error, then length error
+     - One of each, both counters read 1 and ERROR is set.
+   * - Error at the edge of a clear
+     - A framing error one edge before, at and one edge after the edge at
+       which a clear acts, and a length error at that edge. ERROR and the
+       counter read 0, 1 and 1.
+   * - STATUS read at the event
+     - Reads that execute at the event's edge and at the next cfg_clk edge,
+       with the event on either phase. The first returns ERROR 0, the
+       second 1.
+   * - Core reset (A1-2)
+     - Framing and length errors at edge c and at c+1 of a core reset of
+       minimum length, with a STATUS read at the next cfg_clk edge. ERROR
+       is seen only for the event at c, and the counters read 0 after the
+       sweep.
+   * - Table read and STATUS read (A1-1)
+     - A table read followed at once by a STATUS read with ERROR set, idle
+       (OKAY) and in a block (SLVERR), with an entry whose bit 3 is 0.
+   * - cfg reset with ERROR set (A1-1)
+     - A cfg reset after a STATUS read, and one at the edge that executes a
+       STATUS read, which is abandoned. ERROR stays and the read data is 0.
+   * - Over-length tail
+     - A clear during the dropped tail of a missing tlast. ERROR stays 0
+       through the tail's tlast and a good block after it.
+
+In ``counters`` every third read during the framing errors on both phases is
+now a STATUS read, and ``framing`` reads STATUS while its blocks stream.
+With the model change alone, the vectors of the earlier cases differ from
+revision A's only in bit 3 of the read data, in ``counters``, ``framing``,
+``tables`` and ``reset_commands``.
+
+The figures below come from ``signoff run build/a1work/a1_work.toml -j 4
+--only design,bench,coverage,mutants --out build/a1work/signoff_fn``, with
+the revision A1 copy of the tree in ``build/a1work``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - design
+     - pass, 14 of 14 items, 12 runs
+   * - bench
+     - 12 of 12 runs pass; block_cycles 1,036 and latency_cycles 18
+       from ``workload``
+   * - coverage
+     - lines 100% (862 of 862), branches 99.66% (291 of 292; the else arm
+       at ``rtl/dce_encode.sv`` line 194, as in revision A)
+   * - mutants
+     - 29 of 30 and 20 of 20 (control) caught; the survivor is the
+       ``xb_ask`` reset of revision A
+
+No mutant of this draw fell on the new flop or on bit 3 of the read data.
+Instead the cases were tried once each against altered RTL in a scratch
+copy: ERROR that ignores the clear fails ``counters`` at cycle 311, ERROR
+that an event sets during a core reset fails it at cycle 11,729 (the A1-2
+case), a clear that wins over an event fails it at cycle 375, ERROR merged
+into a table answer fails ``tables`` and ``counters``, and ERROR loaded at a
+cfg reset fails ``counters`` on the read data check.

@@ -14,13 +14,17 @@ ECO_VECTORS = $(ECO_TREE)/tests/cases/vectors
 
 eco-tree: $(ECO_TREE)/design.json
 
-# copy, patch, and point design.json at the copy
+# Copy, patch with $(1) into $(2), and point design.json at the copy.
+define eco_tree
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r $(ECO_COPIED) $(2)/
+	patch -p1 -s --no-backup-if-mismatch -d $(2) < $(1)
+	$(PYTHON) eco/relocate.py $(2)
+endef
+
 $(ECO_TREE)/design.json: eco/revb.patch eco/relocate.py $(ECO_FROZEN)
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	cp -r $(ECO_COPIED) $(ECO_TREE)/
-	patch -p1 -s --no-backup-if-mismatch -d $(ECO_TREE) < eco/revb.patch
-	$(PYTHON) eco/relocate.py $(ECO_TREE)
+	$(call eco_tree,eco/revb.patch,$(ECO_TREE))
 
 # Each run plays its case twice, the second time with FAR_LITERALS set. With the bit clear
 # revision B must behave as revision A, so the first pass must repeat the frozen vectors line

@@ -25,7 +25,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(abspath $(FLOW_RTL))" DONT_USE_CELLS='$$(DCE_DONT_USE_CELLS)'
 
 $(FLOW_BUILD)/stamps/synth: $(FLOW_RTL) $(FLOW_SDC) flow/config.mk
-	$(flow_digest)
+	+$(flow_digest)
 
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/stamps/synth
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
@@ -43,7 +43,7 @@ FLOW_COMMON = $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC)
 $(FLOW_BUILD)/stamps/floorplan: $(FLOW_COMMON) $(FLOW_SCRIPTS)/floorplan.tcl \
     $(FLOW_SCRIPTS)/macro_place.tcl $(FLOW_SCRIPTS)/pin_place.tcl $(FLOW_SCRIPTS)/scan_swap.tcl \
     $(FLOW_SCRIPTS)/tapcell.tcl $(FLOW_SCRIPTS)/pdn.tcl
-	$(flow_digest)
+	+$(flow_digest)
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb $(FLOW_BUILD)/stamps/floorplan
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/2_floorplan.log $(FLOW_SCRIPTS)/floorplan.tcl
@@ -51,13 +51,13 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb $(FLOW_BUILD)/stamps/fl
 $(FLOW_BUILD)/stamps/global: $(FLOW_COMMON) $(FLOW_SCRIPTS)/global_place.tcl \
     $(FLOW_SCRIPTS)/pin_place.tcl $(FLOW_SCRIPTS)/port_flops.tcl $(FLOW_SCRIPTS)/spare_cells.tcl \
     $(FLOW_SCRIPTS)/scan_stitch.tcl
-	$(flow_digest)
+	+$(flow_digest)
 
 $(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/stamps/global
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/3_1_global.log $(FLOW_SCRIPTS)/global_place.tcl
 
 $(FLOW_BUILD)/stamps/place: $(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/reports.tcl
-	$(flow_digest)
+	+$(flow_digest)
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_1_global.odb $(FLOW_BUILD)/stamps/place
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/3_place.log $(FLOW_SCRIPTS)/detail_place.tcl
@@ -80,20 +80,20 @@ check-floorplan:
 # clock trees and timing repair
 $(FLOW_BUILD)/stamps/cts: $(FLOW_COMMON) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_hookup.tcl \
     $(FLOW_SCRIPTS)/reports.tcl
-	$(flow_digest)
+	+$(flow_digest)
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/stamps/cts
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/4_cts.log $(FLOW_SCRIPTS)/cts.tcl
 
 # routing
 $(FLOW_BUILD)/stamps/global_route: $(FLOW_COMMON) $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/reports.tcl
-	$(flow_digest)
+	+$(flow_digest)
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/stamps/global_route
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_1_grt.log $(FLOW_SCRIPTS)/global_route.tcl
 
 $(FLOW_BUILD)/stamps/route: $(FLOW_COMMON) $(FLOW_SCRIPTS)/detail_route.tcl
-	$(flow_digest)
+	+$(flow_digest)
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/stamps/route
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_route.log $(FLOW_SCRIPTS)/detail_route.tcl
@@ -103,7 +103,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/stamps/route
 # an extraction of its own.
 $(FLOW_BUILD)/stamps/repair: $(FLOW_COMMON) constraints/dce_shift.sdc $(FLOW_SCRIPTS)/repair_postroute.tcl \
     $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/reports.tcl
-	$(flow_digest)
+	+$(flow_digest)
 
 $(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb $(FLOW_BUILD)/stamps/repair
 	EXTRACT_FROM=$< EXTRACT_SPEF=$@ EXTRACT_STAGE=$* $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/$*_extract.log \
@@ -121,7 +121,7 @@ $(FLOW_BUILD)/5_2_repair.odb: $(FLOW_BUILD)/5_2_func.odb $(FLOW_BUILD)/5_2_func.
 
 # fill, final database and GDS
 $(FLOW_BUILD)/stamps/final: $(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/reports.tcl
-	$(flow_digest)
+	+$(flow_digest)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_repair.odb $(FLOW_BUILD)/stamps/final
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log $(FLOW_SCRIPTS)/final.tcl
@@ -134,14 +134,19 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x128,$(FLOW_PLATFORM)/lef/$(macro).lef)
 FLOW_GDS = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+# Stream of DEF $(1) in build folder $(2), with log $(3). The ECO stages stream theirs the same way.
+define flow_stream
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
-	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dce -rd in_def=$(FLOW_BUILD)/6_final.def \
-	  -rd in_files="$(FLOW_GDS)" -rd seal_file= -rd out_file=$(@:.gds=_partial.gds) -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_gds.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/logs/6_gds.log; exit 1; }
+	  --output $(2)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(2)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dce -rd in_def=$(1) \
+	  -rd in_files="$(FLOW_GDS)" -rd seal_file= -rd out_file=$(@:.gds=_partial.gds) -rd tech_file=$(2)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(3) 2>&1 \
+	  || { tail -20 $(3); exit 1; }
 	mv $(@:.gds=_partial.gds) $@
+endef
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	$(call flow_stream,$(FLOW_BUILD)/6_final.def,$(FLOW_BUILD),$(FLOW_BUILD)/logs/6_gds.log)
 
 # netlist of the final database for simulation, without taps and fill
 $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb

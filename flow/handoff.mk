@@ -5,6 +5,7 @@ HANDOFF_OUT ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_OUT)/work
 HANDOFF_A ?= $(FLOW_BUILD)/6_final
 HANDOFF_B ?= build/eco/6_eco
+HANDOFF_A1 ?= build/eco_a1/6_a1
 # The sessions are mostly single-threaded timing work, so make -j runs them side by side.
 HANDOFF_THREADS ?= 1
 HANDOFF_CORNERS = SS TT FF
@@ -119,16 +120,19 @@ $(HANDOFF_OUT)/%/dce_$(1).lib: $(HANDOFF_OUT)/%/dce_$(1).spef $(HANDOFF_WORK)/%/
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(corner))))
 
-# Revision A needs only its own database. Revision B's comes from the ECO script, and without it
-# handoff-b and handoff fail.
-.PHONY: handoff handoff-a handoff-b
+# Revision A needs only its own database. Revisions B and A1 come from their ECO scripts, and
+# without those databases handoff-b, handoff-a1 and handoff fail.
+.PHONY: handoff handoff-a handoff-b handoff-a1
 handoff_targets = $(HANDOFF_WORK)/$(1)/input.sha256 $(HANDOFF_WORK)/$(1)/dce_model.sdc $(HANDOFF_SEQ_LIBS) \
   $(addprefix $(HANDOFF_OUT)/$(1)/,$(HANDOFF_VIEWS))
 
-handoff: handoff-a handoff-b
+handoff: handoff-a handoff-b handoff-a1
 
 handoff-a: $(call handoff_targets,A)
 	$(call handoff_check,A)
 
 handoff-b: $(call handoff_targets,B)
 	$(call handoff_check,B)
+
+handoff-a1: $(call handoff_targets,A1)
+	$(call handoff_check,A1)

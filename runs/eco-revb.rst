@@ -90,3 +90,122 @@ Caveat
 proved once more after the patch); eco-1's database comes from the script
 without that step. A rebuild from a clean checkout reruns the ECO stage with
 the committed script.
+
+Content stamps
+--------------
+
+The ECO stages now follow the content of their committed inputs, as the
+flow's stages do. Each stage depends on the database before it and on a
+stamp in ``build/eco/stamps``, which the flow's digest rewrites only when an
+input's content changes. Every stamp also holds ``flow/scripts/load.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Stamp
+     - Other inputs
+   * - ``5_eco``
+     - ``eco``
+     - ``dce_func.sdc``, ``eco_revb.tcl``, ``eco_logic.tcl``, ``eco/revb_patch.v``
+   * - extractions
+     - ``extract``
+     - ``dce_func.sdc``, ``extract.tcl``, ``reports.tcl``
+   * - ``5_2_func``
+     - ``repair_func``
+     - ``dce_func.sdc``, ``repair_postroute.tcl``
+   * - ``5_2_shift``
+     - ``repair_shift``
+     - ``dce_shift.sdc``, ``repair_postroute.tcl``
+   * - ``5_2_repair``
+     - ``clock_restore``
+     - ``dce_func.sdc``, ``eco_clock_restore.tcl``
+   * - ``6_eco``
+     - ``final``
+     - ``dce_func.sdc``, ``final.tcl``, ``reports.tcl``, ``final_netlist.tcl``,
+       ``eco_changes.tcl``
+
+The digests and the check for the patched RTL run under ``make -n`` as well,
+so that a dry run lists only the stages whose inputs changed. The GDS has no
+committed input and follows ``6_eco.def`` alone.
+
+eco-1's databases were kept. The stamps were written by their own targets,
+and each was given the date of the first file it gates, so that no
+stage ran:
+
+.. code-block:: text
+
+   make build/eco/stamps/eco build/eco/stamps/extract build/eco/stamps/repair_func \
+        build/eco/stamps/repair_shift build/eco/stamps/clock_restore build/eco/stamps/final
+   touch -r build/eco/5_eco.odb      build/eco/stamps/eco
+   touch -r build/eco/5_eco.spef     build/eco/stamps/extract
+   touch -r build/eco/5_2_func.odb   build/eco/stamps/repair_func
+   touch -r build/eco/5_2_shift.odb  build/eco/stamps/repair_shift
+   touch -r build/eco/5_2_repair.odb build/eco/stamps/clock_restore
+   touch -r build/eco/6_eco.odb      build/eco/stamps/final
+
+The stamps were then tested with dry runs only. Revision A's digests in
+``flow/flow.mk`` do not run under ``make -n``, so a plain ``make -n
+eco-revb`` assumes new ``6_final.odb`` and ``1_synth.odb`` and lists the
+whole of revision A from the floorplan on, with every ECO stage after it.
+Every stamp in ``build/flow/stamps`` and ``build/eco/synth/stamps`` matched
+its inputs (``sha256sum -c``), so a real run would redo none of them. The
+tests therefore took revision A's two databases as they stand:
+
+.. code-block:: text
+
+   make -n eco-revb -o build/flow/6_final.odb -o build/flow/1_synth.odb
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Dry run
+   * - stamps written
+     - 29 lines: the six ECO digests, the RTL check and the synthesis
+       sub-make, no ECO stage
+   * - ``touch`` of the 13 inputs in the table
+     - the same 29 lines, every stamp unchanged in content and date
+   * - comment line appended to ``eco_clock_restore.tcl``
+     - ``5_2_repair`` (restore), ``6_eco`` with its netlist and change
+       report, and the GDS
+   * - script restored, stamp written again
+     - the same 29 lines
+
+The synthesis sub-make lists the synthesis commands for the same reason as
+revision A, but the ECO reads only the netlist's date, which stays as it
+is. The scratch edit gave:
+
+.. code-block:: text
+
+   inputs of clock_restore changed
+   ECO_START=build/flow/6_final.odb RESTORE_FROM=build/eco/5_2_shift.odb RESTORE_TO=build/eco/5_2_repair.odb ...
+     -log build/eco/logs/5_2_restore.log flow/scripts/eco_clock_restore.tcl
+   FLOW_SDC=constraints/dce_func.sdc FLOW_BUILD=build/eco ... -log build/eco/logs/6_final.log flow/scripts/final.tcl
+     -log build/eco/logs/6_final_netlist.log flow/scripts/final_netlist.tcl
+     -log build/eco/logs/6_eco_changes.log flow/scripts/eco_changes.tcl
+   GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dce -rd in_def=build/eco/6_eco.def ...
+   mv build/eco/6_eco_partial.gds build/eco/6_eco.gds
+
+A dry run that meets a changed input rewrites that stamp, as a real run
+would. Reverting a scratch edit is therefore not enough. The script was
+restored with ``git checkout``, ``make build/eco/stamps/clock_restore`` wrote
+the committed digest back, and ``touch -r build/eco/5_2_repair.odb`` gave the
+stamp its date again, after which it was identical to a copy taken before
+the edit. Note that a script restored with its old date (``cp -p``) is older
+than the rewritten stamp, so the stamp rule does not run and the stage
+reruns later.
+
+Not checked
+-----------
+
+No ECO stage and no stage of the flow was run, so the recipes were checked
+only as ``make -n`` output. The ``eco`` stamp records the committed
+``eco_revb.tcl``, while eco-1's ``5_eco.odb`` comes from the script without
+its last proof (see the caveat). A build restored with these stamps
+therefore does not rerun the ECO stage. Removing ``build/eco/stamps/eco``
+makes it rerun with the committed script. A plain ``make -n eco-revb`` stays
+quiet only once the nine digest rules of ``flow/flow.mk`` carry the same
+``+``. On a scratch copy of the committed tree with that change, the dry run
+listed the 16 digests, the RTL check and the synthesis sub-make, and no
+stage.
