@@ -58,10 +58,10 @@ signoff: final netlist eco-tree eco-vectors eco-revb a1-tree a1-vectors eco-a1
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run signoff/dce_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_BUILD)/6_eco.v CHECK_ODB=$(ECO_BUILD)/6_eco.odb \
-	  CHECK_BUILD=build/checks_eco || status=1; \
+	  CHECK_BUILD=build/checks_eco CHECK_LOCATE="u_regs.far_literals u_select/far_block" || status=1; \
 	$(SIGNOFF) run signoff/dce_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(A1_BUILD)/6_a1.v CHECK_ODB=$(A1_BUILD)/6_a1.odb \
-	  CHECK_BUILD=build/checks_a1 || status=1; \
+	  CHECK_BUILD=build/checks_a1 CHECK_LOCATE=spare_flop_core0 || status=1; \
 	exit $$status
 
 # Layout picture for the README (needs xvfb-run and ImageMagick, from Debian's xvfb and imagemagick).

@@ -43,13 +43,23 @@ $(A1_BUILD)/synth/1_synth.odb: FORCE
 	+@test -f $(A1_TREE)/rtl/dce.sv || { echo "no patched RTL in $(A1_TREE): run make a1-tree first"; exit 1; }
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(A1_BUILD)/synth FLOW_RTL="$(A1_RTL)" $@
 
-# spare cells wired in, touched nets routed again
-$(A1_BUILD)/stamps/eco: $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_a1.tcl
+# spare cells wired in, then the touched nets routed in a scratch session with every other wire held,
+# and their wires written into the edited database
+# The DEF comparison fails if any net that was not touched differs from revision A.
+$(A1_BUILD)/stamps/eco: $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco_a1.tcl $(FLOW_SCRIPTS)/eco_a1_route.tcl \
+    $(FLOW_SCRIPTS)/eco_a1_splice.tcl $(FLOW_SCRIPTS)/def_nets_compare.py
 	+$(flow_digest)
 
-$(A1_BUILD)/5_2_repair.odb: $(A1_START) $(A1_BUILD)/stamps/eco
+$(A1_BUILD)/5_2_repair.odb: $(A1_START) $(A1_START:.odb=.def) $(A1_BUILD)/stamps/eco
 	mkdir -p $(A1_BUILD)/logs
-	ECO_START=$(A1_START) $(A1_OPENROAD) -log $(A1_BUILD)/logs/5_a1.log $(FLOW_SCRIPTS)/eco_a1.tcl
+	ECO_START=$(A1_START) $(A1_OPENROAD) -log $(A1_BUILD)/logs/5_a1_edit.log $(FLOW_SCRIPTS)/eco_a1.tcl
+	FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(A1_BUILD) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
+	  -log $(A1_BUILD)/logs/5_a1_route.log $(FLOW_SCRIPTS)/eco_a1_route.tcl
+	$(A1_OPENROAD) -log $(A1_BUILD)/logs/5_a1_splice.log $(FLOW_SCRIPTS)/eco_a1_splice.tcl
+	$(PYTHON) $(FLOW_SCRIPTS)/def_nets_compare.py $(A1_START:.odb=.def) $(A1_BUILD)/5_2_repair.def \
+	  $(A1_BUILD)/reports/eco_a1_nets.txt > $(A1_BUILD)/reports/nets_compare.txt \
+	  || { cat $(A1_BUILD)/reports/nets_compare.txt; rm $@; exit 1; }
+	cat $(A1_BUILD)/reports/nets_compare.txt
 
 # The flow's fill stage finds no gap to fill, and writes the database and netlist as 6_final.
 $(A1_BUILD)/stamps/final: $(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/final_netlist.tcl \

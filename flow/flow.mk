@@ -145,6 +145,9 @@ define flow_stream
 	mv $(@:.gds=_partial.gds) $@
 endef
 
+$(FLOW_BUILD)/6_final.def: $(FLOW_BUILD)/6_final.odb
+	@test -f $@
+
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	$(call flow_stream,$(FLOW_BUILD)/6_final.def,$(FLOW_BUILD),$(FLOW_BUILD)/logs/6_gds.log)
 

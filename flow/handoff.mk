@@ -136,3 +136,9 @@ handoff-b: $(call handoff_targets,B)
 
 handoff-a1: $(call handoff_targets,A1)
 	$(call handoff_check,A1)
+
+# Revision A1 against revision A, view by view
+.PHONY: handoff-compare
+handoff-compare: handoff-a handoff-a1
+	$(PYTHON) $(FLOW_SCRIPTS)/views_compare.py $(HANDOFF_OUT)/A $(HANDOFF_OUT)/A1 > $(HANDOFF_WORK)/compare_A_A1.txt
+	cat $(HANDOFF_WORK)/compare_A_A1.txt

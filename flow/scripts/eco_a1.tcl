@@ -55,8 +55,6 @@ foreach name {a1_events a1_held_clear a1_error_next a1_status_low a1_error_low a
   set new_net($name) [odb::dbNet_create $block $name]
 }
 
-global_route -start_incremental
-
 # The spare gates are dont_touch, which guards them against repair, so the mark is lifted for the
 # edit and set again.
 proc connect {inst_name pin net} {
@@ -113,43 +111,26 @@ connect spare_cluster3_gate3 Y $new_net(a1_register3)
 
 connect _4115_ B2 $new_net(a1_register3)
 
-# The gates' tie nets and the flop's lose loads and are routed again with the rest.
+# The gates' tie nets and the flop's lose loads and are routed again with the others.
 puts "eco: [array size touched] nets touched: [lsort [array names touched]]"
 set touched_file [open $build/reports/eco_a1_nets.txt w]
 puts $touched_file [join [lsort [array names touched]] \n]
 close $touched_file
 
-# incremental routing
+# The touched nets lose their wires here and are routed in a session of their own
+# (eco_a1_route.tcl), which reads this state as DEF.
 foreach name [array names touched] {
   set wire [$touched($name) getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $build/reports/eco_a1_congestion.rpt
-
-# The thread count is fixed, as in the flow, so that a rerun gives the same wires.
-set_thread_count 8
-detailed_route -output_drc $build/reports/eco_a1_drc.rpt -drc_report_iter_step 10 -verbose 1
-if {![design_is_routed]} {
-  error "eco: unrouted nets remain"
+if {[base_layers] ne $base_before} {
+  error "eco: the edits changed the base layers"
 }
+set cells_file [open $build/reports/eco_a1_cells.txt w]
+puts $cells_file [join $base_before \n]
+close $cells_file
 
-# No cell may differ from revision A: not its master, place or orientation, fill and taps too.
-set base_after [base_layers]
-if {$base_after ne $base_before} {
-  set changed 0
-  foreach before $base_before after $base_after {
-    if {$before ne $after} {
-      puts "eco: base layers differ: $before -> $after"
-      if {[incr changed] >= 20} {
-        break
-      }
-    }
-  }
-  error "eco: the base layers changed"
-}
-puts "eco: base layers unchanged, [llength $base_after] cells"
-
-# The flow's fill stage reads this name, and finds no gap to fill.
-write_db $build/5_2_repair.odb
+write_db $build/5_a1_edit.odb
+write_def $build/5_a1_edit.def

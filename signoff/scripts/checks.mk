@@ -5,15 +5,17 @@ CHECK_NETLIST ?= build/flow/6_final.v
 CHECK_ODB ?= build/flow/6_final.odb
 CHECK_CONFIG ?= flow/config.mk
 CHECK_BUILD ?= build/checks
+CHECK_LOCATE ?=
 CHECK_SCRIPTS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(CHECK_SCRIPTS)/checks.mk CHECK_NETLIST=$(CHECK_NETLIST) \
-  CHECK_ODB=$(CHECK_ODB) CHECK_CONFIG=$(CHECK_CONFIG) CHECK_BUILD=$(CHECK_BUILD)
+  CHECK_ODB=$(CHECK_ODB) CHECK_CONFIG=$(CHECK_CONFIG) CHECK_BUILD=$(CHECK_BUILD) \
+  CHECK_LOCATE="$(CHECK_LOCATE)"
 
 .PHONY: scan-shift four-state targets own-checks
 
 scan-shift:
 	$(PYTHON) $(CHECK_SCRIPTS)/scan_shift.py --netlist $(CHECK_NETLIST) --odb $(CHECK_ODB) \
-	  --work $(CHECK_BUILD)/scan_shift
+	  --work $(CHECK_BUILD)/scan_shift $(foreach name,$(CHECK_LOCATE),--locate '$(name)')
 
 four-state:
 	$(CHECK_SCRIPTS)/four_state.sh $(CHECK_NETLIST) $(CHECK_BUILD)/four_state

@@ -172,6 +172,8 @@ def main():
     parser.add_argument("--odb", default="build/flow/6_final.odb")
     parser.add_argument("--work", default="build/checks/scan_shift")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool")
+    parser.add_argument("--locate", action="append", default=[],
+                        help="a flop whose name starts so must be in a chain; its place is printed")
     args = parser.parse_args()
 
     for path in (args.netlist, args.odb):
@@ -193,6 +195,14 @@ def main():
          os.path.join(SCRIPTS, "scan_chains.py"), args.odb, chains_json],
         os.path.join(args.work, "chains.log"), args.timeout)
     chains = json.load(open(chains_json))["chains"]
+    for name in args.locate:
+        places = [(index, position, len(chain["flops"]), flop["name"])
+                  for index, chain in enumerate(chains)
+                  for position, flop in enumerate(chain["flops"], 1) if flop["name"].startswith(name)]
+        if not places:
+            raise ShiftError(f"no flop named {name}* is in a chain")
+        for index, position, length, flop in places:
+            print(f"{flop}: flop {position} of {length} in chain {index}")
 
     # cells, with macros whose outputs are 0, and the bench
     run([sys.executable, os.path.join(SCRIPTS, "cell_models.py"), "--stub-macros", args.netlist, cells],
