@@ -298,12 +298,12 @@ in every cycle.
 Revision A1
 -----------
 
-Revision A1 (STATUS bit 3, ERROR, in the interface document, *Status* and
-*Counters*) was reviewed against the specification and the change itself.
-Its cases run in the revision A1 copy of the tree, where the run
-``counters`` ends with them. A1-3 to A1-5 concern the metal-only layout and
-are checks still to be made on the ECO's database, so their rows give no
-result yet.
+The review of revision A1 (STATUS bit 3, ERROR, in the interface document,
+*Status* and *Counters*) was made by reading the plan, the interface, the
+spare placement and the register RTL. Its bench cases run in the revision A1
+copy of the tree, where the run ``counters`` ends with them. A1-3 to A1-5
+concern the metal-only layout, and their outcomes are in the run record of
+``eco-a1``.
 
 .. list-table::
    :header-rows: 1
@@ -317,15 +317,15 @@ result yet.
    * - A1-1
      - A table read starts at cfg_clk edge K, the address of a STATUS read
        is taken at K+1, and the table answer loads the shared read data
-       register at K+2 while the held read address is STATUS. If ERROR
-       were merged where the read data register is loaded, bit 3 of the
-       table entry would read 1. In the same way a cfg reset after a
-       STATUS read would load ERROR instead of 0.
-     - medium
-     - ERROR enters only the STATUS register value. The table answer and
-       the cfg reset load the read data register as in revision A, so the
-       entry comes back unchanged and the read data is 0 after a cfg
-       reset.
+       register at K+2 while the held read address is STATUS. A term keyed
+       on the STATUS decode alone would put ERROR into bit 3 of the table
+       entry. In the same way a cfg reset after a STATUS read would load
+       ERROR where revision A loads 0.
+     - high
+     - ERROR enters in front of the read multiplexer, ORed into register
+       value bit 3 under the STATUS decode, so the table answer and the cfg
+       reset keep their priority. In the layout the term enters on the B2
+       pin of the AO32 that already carries that priority.
      - ``counters`` (a table read followed at once by a STATUS read with
        ERROR set, answered OKAY and SLVERR, with an entry whose bit 3 is
        0; a cfg reset after a STATUS read with ERROR set and one at the
@@ -335,35 +335,43 @@ result yet.
      - A beat with an early tlast is taken at edge c, the first edge that
        samples ``core_rst_n`` low. Its framing event falls at c+1, the
        first edge at which the logic is reset, where the counters are
-       cleared and stay 0. ERROR set there would report a block that no
-       counter holds.
-     - low
+       cleared and stay 0. If an event won over the reset, ERROR would be
+       1 with both counters at 0.
+     - medium
      - Core reset wins over an event, as for the counters, and only the
-       clear command gives way to one. An event at c still sets ERROR for
-       one cycle, and a STATUS read that executes at c+1 sees it with
-       BUSY and SWEEP. No event can fall on a later reset edge, since
-       ``s_axis_tready`` is low from cycle c+1.
+       clear command gives way to one. No event can fall on a later reset
+       edge, since ``s_axis_tready`` is low from cycle c+1.
      - ``counters`` (a framing error and a length error at edges c and
        c+1 of a core reset of minimum length, and one edge before, at and
        after the edge of a clear)
    * - A1-3
-     - The ECO connects the new flop and the STATUS bit through spare
-       cells with new metal only, so the touched nets can be long.
+     - The spare inverters stand within 12 um of select and cannot repeat
+       a long wire, so each long branch (from the error events, the clear
+       term, and to and from ``dce_regs``) rests on its existing driver.
      - medium
-     - Post-route slew, capacitance and setup of every touched net at SS
-       must be within the limits of revision A.
-     - Planned: the ECO's run record lists these figures for every
-       touched net.
+     - No repeaters. Source nets were picked for short branches, and every
+       touched net was judged for slew, load and setup after routing. All
+       hold; the reset net ``net3920``, rerouted across the die, comes
+       closest (314 ps against the 0.32 ns slew limit).
+     - ``make eco-a1`` (``touched_compare.txt``), in the run record of
+       ``eco-a1``; signoff electrical and slack on revision A1
    * - A1-4
-     - A metal-only change must leave every cell of revision A as it is.
+     - Revision B renamed its spare flops, and its frozen figures counted
+       the renamed ones as removed and added. A1's goals of 0 added and 0
+       removed would then fail with no geometry changed.
      - high
-     - The frozen figures of the sign-off run must show cells_added,
-       cells_removed, cells_resized and cells_moved all 0.
-     - Planned: the sign-off run of revision A1.
+     - The spare flop keeps its instance name (``spare_flop_core0``), and
+       equiv and rtl match registers by function.
+     - signoff of revision A1: cells_added, cells_removed, cells_resized
+       and cells_moved all 0, with base_layers kept
    * - A1-5
-     - Revision A1 must be built on exactly the revision A database whose
-       base layers were released.
-     - high
-     - The base layers of both must be identical.
-     - Planned: a layer-by-layer XOR of revision A's GDS from the release
-       run against the one that revision A1 was developed on.
+     - The frozen start and the stream comparison use revision A as make
+       rebuilds it. A rebuild that placed one cell differently would let A1
+       compare clean against the rebuild and still not fit the released
+       base layers.
+     - medium
+     - Revision A is shown to rebuild exactly before A1 is compared with
+       it. The XOR sees a single moved cell (``make gds-xor-self-test``).
+     - the XOR of revision A's stream from the release run against the
+       one A1 was developed on: empty on every layer, in the run record of
+       ``eco-a1``

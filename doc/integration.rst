@@ -563,15 +563,18 @@ only once a block has been discarded. Nothing else changes at any port.
 A1 is a metal-only change on revision A's base layers. Every cell keeps
 its master, place and orientation, fill and taps included, and the new
 register is a spare flop that was already placed, clocked and in a scan
-chain. The masks that change are M1 to M7 and V1 to V6; every layer below
-M1 and V1 is revision A's, and the list comes from a layer-by-layer XOR of
-the two streams (``build/eco_a1/reports/masks.txt``). The chip selects
-revision A1 by taking the views in ``build/handoff/A1`` in place of those
-in ``build/handoff/A``. The outline, pins, pin order and clock tree are
-kept, so the abstract and pin tables match revision A's. The timing views
-differ from revision A's only through the rerouted wires of the nets that
-the change touched, none of which reaches a port. Compare the two Liberty
-views before the swap. Revision B does not contain A1.
+chain. Only the 18 nets that the change touched were routed again, and
+every other wire is revision A's. The masks that change are M1 to M6 and
+V1 to V5; every layer below them, and M7 and V6 and up, is revision A's.
+The list comes from a layer-by-layer XOR of the two streams
+(``build/eco_a1/reports/masks.txt``).
+
+The chip selects revision A1 by taking the views in ``build/handoff/A1`` in
+place of those in ``build/handoff/A``. The abstract and the pin tables are
+the same files as revision A's, and every number of the Liberty views is
+within 0.72 ps (SS), 0.22 ps (TT) and 0.19 ps (FF) of revision A's, from
+the coupling of the new wires (``make handoff-compare``, run ``eco-a1``).
+Revision B does not contain A1.
 
 Views
 -----

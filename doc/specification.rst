@@ -649,4 +649,6 @@ changes the next state of one bit:
 The read address register (``ar_addr``) takes the next read while a table
 read is pending, so a table answer can load ``rdata`` while the held address
 is STATUS. That answer carries the entry unchanged, and a cfg reset still
-loads 0, because ERROR enters only the STATUS register value.
+loads 0, because ERROR enters only the STATUS register value. In the layout
+``status_error`` is the spare flop ``spare_flop_core0``, which keeps its
+name, so the equivalence checks match it by function.

@@ -225,9 +225,9 @@ With the model change alone, the vectors of the earlier cases differ from
 revision A's only in bit 3 of the read data, in ``counters``, ``framing``,
 ``tables`` and ``reset_commands``.
 
-The figures below come from ``signoff run build/a1work/a1_work.toml -j 4
---only design,bench,coverage,mutants --out build/a1work/signoff_fn``, with
-the revision A1 copy of the tree in ``build/a1work``.
+The figures below come from ``make a1-function``, which runs ``signoff run
+signoff/dce_a1.toml --only design,bench,coverage,mutants`` on the patched
+copy of the tree, and agree with the release run of revision A1.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +249,7 @@ the revision A1 copy of the tree in ``build/a1work``.
 
 No mutant of this draw fell on the new flop or on bit 3 of the read data.
 Instead the cases were tried once each against altered RTL in a scratch
-copy: ERROR that ignores the clear fails ``counters`` at cycle 311, ERROR
+copy, outside the repository: ERROR that ignores the clear fails ``counters`` at cycle 311, ERROR
 that an event sets during a core reset fails it at cycle 11,729 (the A1-2
 case), a clear that wins over an event fails it at cycle 375, ERROR merged
 into a table answer fails ``tables`` and ``counters``, and ERROR loaded at a

@@ -13,3 +13,6 @@ repair-test,2026-12-24,1197488,post-route repair (stopped),6,39817,5191,47.6,-2.
 route-5,2026-12-24,1197488,global route (detailed route stopped),6,39361,5222,49.7,10.7,0.0,11.7,0,,closure.rst
 route-6,2026-12-24,8ef9eaf,GDS,6,39424,5230,49.7,13.5,0.0,5.1,0,0,closure.rst
 eco-1,2026-12-24,2ff37f6,ECO on route-6 with clock restore (GDS),6,39503,5240,49.7,8.0,0.0,5.0,0,0,eco-revb.rst
+eco-a1-full,2026-12-25,253287c,metal-only ECO on route-6 with a whole-design detailed route (GDS; 99 untouched nets rerouted),6,39424,5230,49.7,13.5,0.0,5.2,0,0,eco-a1.rst
+eco-a1-held,2026-12-25,253287c with uncommitted changes,metal-only ECO on route-6 with held nets as regular wires (GDS; routing and lvs fail),6,39424,5230,49.7,13.5,0.0,5.1,0,269,eco-a1.rst
+eco-a1,2026-12-25,aab98d0,metal-only ECO on route-6 with every other net held (GDS),6,39424,5230,49.7,13.5,0.0,5.1,0,0,eco-a1.rst
