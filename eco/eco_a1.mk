@@ -105,8 +105,9 @@ $(A1_BUILD)/reports/masks.txt: $(A1_BUILD)/6_a1.gds $(A1_START_GDS) $(FLOW_SCRIP
 
 a1-masks: $(A1_BUILD)/reports/masks.txt
 
-eco-a1: $(A1_BUILD)/6_a1.odb $(A1_BUILD)/6_a1.v $(A1_BUILD)/6_a1.gds $(A1_BUILD)/reports/touched_compare.txt \
-    $(A1_BUILD)/reports/masks.txt
+# The resynthesized netlist is sign-off's files.synth, which equiv compares with the layout.
+eco-a1: $(A1_BUILD)/synth/1_synth.odb $(A1_BUILD)/6_a1.odb $(A1_BUILD)/6_a1.v $(A1_BUILD)/6_a1.gds \
+    $(A1_BUILD)/reports/touched_compare.txt $(A1_BUILD)/reports/masks.txt
 
 # The XOR must see one standard cell moved by one site.
 gds-xor-self-test: $(A1_START_GDS)
