@@ -196,16 +196,20 @@ the edit. Note that a script restored with its old date (``cp -p``) is older
 than the rewritten stamp, so the stamp rule does not run and the stage
 reruns later.
 
-Not checked
------------
+Not checked, and what came after
+--------------------------------
 
-No ECO stage and no stage of the flow was run, so the recipes were checked
-only as ``make -n`` output. The ``eco`` stamp records the committed
-``eco_revb.tcl``, while eco-1's ``5_eco.odb`` comes from the script without
-its last proof (see the caveat). A build restored with these stamps
-therefore does not rerun the ECO stage. Removing ``build/eco/stamps/eco``
-makes it rerun with the committed script. A plain ``make -n eco-revb`` stays
-quiet only once the nine digest rules of ``flow/flow.mk`` carry the same
-``+``. On a scratch copy of the committed tree with that change, the dry run
-listed the 16 digests, the RTL check and the synthesis sub-make, and no
-stage.
+No ECO stage and no stage of the flow was run for these tests, so the
+recipes were checked only as ``make -n`` output. The ``eco`` stamp records
+the committed ``eco_revb.tcl``, while eco-1's ``5_eco.odb`` comes from the
+script without its last proof (see the caveat), so a build restored with
+these stamps does not rerun the ECO stage. Removing ``build/eco/stamps/eco``
+makes it rerun with the committed script.
+
+The nine digest rules of ``flow/flow.mk`` then got the same ``+``, and a
+plain ``make -n eco-revb`` on this build lists digests only, with no
+``openroad`` or ``klayout`` line. The release run ``release-1.1`` then ran
+the ECO stages for real: its clean clone built revision A at 1267b06, and
+after the fast-forward to the commit with these rules ``make signoff``
+redid no stage of revision A and built revision B from the committed
+script (81 cells added, 118 resized, 14 moved, setup +6.7 ps).

@@ -16,3 +16,4 @@ eco-1,2026-12-24,2ff37f6,ECO on route-6 with clock restore (GDS),6,39503,5240,49
 eco-a1-full,2026-12-25,253287c,metal-only ECO on route-6 with a whole-design detailed route (GDS; 99 untouched nets rerouted),6,39424,5230,49.7,13.5,0.0,5.2,0,0,eco-a1.rst
 eco-a1-held,2026-12-25,253287c with uncommitted changes,metal-only ECO on route-6 with held nets as regular wires (GDS; routing and lvs fail),6,39424,5230,49.7,13.5,0.0,5.1,0,269,eco-a1.rst
 eco-a1,2026-12-25,aab98d0,metal-only ECO on route-6 with every other net held (GDS),6,39424,5230,49.7,13.5,0.0,5.1,0,0,eco-a1.rst
+release-1.1,2026-12-25,73898dc,sign-off of revisions A (route-6 rebuilt) / B / A1 from a clean clone (SIGNOFF PASS each),6,39424,5230,49.7,13.5,0.0,5.1,0,0,eco-a1.rst

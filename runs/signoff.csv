@@ -13,17 +13,31 @@ dce,setup_slack_ns,0.013533
 dce,synth_cells,35994
 dce,timed_endpoints,21204
 dce,wire_length_um,446191
+dce_a1,bench_block_cycles,1036
+dce_a1,bench_latency_cycles,18
+dce_a1,cell_area_um2,5230.2
+dce_a1,core_area_um2,33312.4
+dce_a1,die_area_um2,35001.3
+dce_a1,excepted_endpoints,0
+dce_a1,exceptions,2
+dce_a1,hold_slack_ns,0.00511
+dce_a1,period_ns,1.111
+dce_a1,power_mw,179.153
+dce_a1,setup_slack_ns,0.013533
+dce_a1,synth_cells,36125
+dce_a1,timed_endpoints,21206
+dce_a1,wire_length_um,446641
 dce_eco,bench_block_cycles,1036
 dce_eco,bench_latency_cycles,18
-dce_eco,cell_area_um2,5239.56
+dce_eco,cell_area_um2,5239.57
 dce_eco,core_area_um2,33312.4
 dce_eco,die_area_um2,35001.3
 dce_eco,excepted_endpoints,0
 dce_eco,exceptions,2
-dce_eco,hold_slack_ns,0.005036
+dce_eco,hold_slack_ns,0.005037
 dce_eco,period_ns,1.111
 dce_eco,power_mw,179.16
-dce_eco,setup_slack_ns,0.008023
+dce_eco,setup_slack_ns,0.006652
 dce_eco,synth_cells,36454
 dce_eco,timed_endpoints,21208
-dce_eco,wire_length_um,447860
+dce_eco,wire_length_um,447875

@@ -9,51 +9,57 @@ after its last input beat, compressed or raw. It is built in ASAP7 at
 
 ![Routed dce, run route-6, signal wires shown and supply grid hidden: hash and history banks along the north and south edges at the west, literal tables next, the four slot memories in the east band](doc/images/dce_layout.png)
 
-**Release 1.0: the commit that adds this line (after 2ff37f6), both revisions signed off.** Revision A:
-`signoff run signoff/dce.toml --record` from a clean checkout of c79a6c2
-(run `release-a`, on the routed database of run `route-6`, RTL and flow of
-8ef9eaf) ends in SIGNOFF PASS with 27 checks passed, and the own checks pass
-(3 of 3). Revision B: `signoff run signoff/dce_eco.toml --record` (run
-`release-b`, on the ECO database of run `eco-1` with its clock-cell restore,
-flow scripts as committed in 2ff37f6) ends in SIGNOFF PASS, and the own
-checks pass on its netlist (scan shift shows `u_regs.far_literals` in chain
-15 and `u_select.far_block` in chain 9). Figures are in `runs/signoff.csv`;
-run names are those of `runs/runs.csv`. The revision B run was made in the
-working tree, not in a fresh clone, and `make signoff` as a whole (both
-levels in one command) was not run in this form.
+**Release 1.1: the commit that adds this line (after 73898dc), all three revisions signed off.**
+`make signoff SIGNOFF_FLAGS=--record` ran in a clean clone (run
+`release-1.1`). The clone was made at 1267b06 and built revision A there
+from an empty `build/`. It was fast-forwarded to aab98d0, where `make
+signoff` found revision A's inputs unchanged by content, built revisions B
+and A1 from the committed ECO scripts, and ended with A and B in SIGNOFF
+PASS and A1 in SIGNOFF FAIL: `make` had not built A1's resynthesized
+netlist, which equiv, size and gatesim read. 73898dc adds it to `make
+eco-a1`, and `make signoff` in the same clone at 73898dc then built only
+that netlist and ran the three sign-offs and own checks again. There
+revision A (`signoff/dce.toml`), revision B (`signoff/dce_eco.toml`) and
+revision A1 (`signoff/dce_a1.toml`) each end in SIGNOFF PASS (27, 28 and 28 checks passed),
+and the own checks pass on each (3 of 3). The lock check is N/A there,
+since the locked limits are compared beside the working checkout only.
+Figures are in `runs/signoff.csv` and come from that run unless a row
+names another; run names are those of `runs/runs.csv`. Release 1.0 was
+declared at 1267b06.
 
 **RTL freeze: declared at commit 8ef9eaf** (moved from 980de5e for the
 registered resets, `runs/reset-ports.rst`). From here an RTL change of
 revision A needs a reason from a report, a review or a failing test;
-revision B changes it only through `eco/revb.patch`.
+revisions B and A1 change it only through `eco/revb.patch` and
+`eco/reva1.patch`.
 
 | Target (specification) | Measured, revision A | Run |
 |---|---|---|
-| core_clk 1.111 ns at SS with 5% OCV, 30 ps setup uncertainty | setup +13.5 ps (func SS); +219.8 ps TT, +324.7 ps FF | `route-6`, full5 |
-| hold at every corner, 8 ps uncertainty | +5.1 ps (FF) | `route-6`, full5 |
-| max slew 0.32 ns, capacitance | no pin over at any corner | `route-6`, full5 |
-| no path from an input port to an output port | none (`make check-port-paths`) | 8ef9eaf |
-| one block per 1,040 cycles at most | 1,036 cycles | bench `workload`, 8ef9eaf |
-| first output beat at most 20 cycles after the last input beat, the same for every block | 18 cycles, every block | bench, all runs, 8ef9eaf |
-| die at most 35,200 um2, outline about 2:1, 50% utilization | die 261.36 x 133.92 um (35,001 um2), core 257.04 x 129.60 um, 49.7% | `route-6`, full5 |
-| SLVT at most 25% of cells | 590 of 39,424 cells | `route-6`, own checks |
-| planned size | estimate about 50,000; corrected plan about 40,000 (`runs/slot-count.rst`); measured 39,424 placed cells, 24 macros | `route-6`, full5 |
-| static IR drop within 3% | 2.49% (179.2 mW workload) | `route-6`, full5 |
-| routing M2 to M7, DRC and LVS | 0 router violations, DRC and LVS pass | `route-6`, full5 |
-| final netlist against the RTL (rtl and equiv checks) | pass | `route-6`, full5 |
-| sign-off (`signoff run signoff/dce.toml`) | SIGNOFF PASS | `route-6`, full5 and release-a |
+| core_clk 1.111 ns at SS with 5% OCV, 30 ps setup uncertainty | setup +13.5 ps (func SS) | `route-6`, release-1.1 |
+| hold at every corner, 8 ps uncertainty | +5.1 ps (FF) | `route-6`, release-1.1 |
+| max slew 0.32 ns, capacitance | no pin over at any corner | `route-6`, release-1.1 |
+| no path from an input port to an output port | none (`make check-port-paths`) | 8ef9eaf, CI |
+| one block per 1,040 cycles at most | 1,036 cycles | bench `workload`, release-1.1 |
+| first output beat at most 20 cycles after the last input beat, the same for every block | 18 cycles, every block | bench, all runs, release-1.1 |
+| die at most 35,200 um2, outline about 2:1, 50% utilization | die 261.36 x 133.92 um (35,001 um2), core 257.04 x 129.60 um, 49.7% | `route-6`, release-1.1 |
+| SLVT at most 25% of cells | 145 of 39,424 cells (0.37%) | `route-6`, own checks of release-1.1 |
+| planned size | estimate about 50,000; corrected plan about 40,000 (`runs/slot-count.rst`); measured 39,424 placed cells, 24 macros | `route-6`, release-1.1 |
+| static IR drop within 3% | 2.49% (179.2 mW workload) | `route-6`, release-1.1 |
+| routing M2 to M7, DRC and LVS | 0 router violations, DRC and LVS pass | `route-6`, release-1.1 |
+| final netlist against the RTL (rtl and equiv checks) | pass | `route-6`, release-1.1 |
+| sign-off (`signoff run signoff/dce.toml`) | SIGNOFF PASS | `route-6`, release-a and release-1.1 |
 
 Coverage is 100% of lines and 99.65% of branches (CI runs the coverage
 check, whose bar is 90% of each); mutants 29 of 30 and 20 of 20 (control)
 are caught, and the one survivor (`xb_ask` reset) is proved equivalent by
 `make mutant-proof`. The own checks (scan shift through all 16 chains,
-four-state run, utilization, SLVT share) pass on route-6.
+four-state run, utilization, SLVT share) pass on each revision.
 
 ## Closed and open
 
 Closed:
 
-* specification, interface and design review, with the reset review R1 to R4 and the revision B review B1 to B8 (`doc/`)
+* specification, interface and design review, with the reset review R1 to R4, the revision B review B1 to B8 and the revision A1 review A1-1 to A1-5 (`doc/`)
 * cycle-accurate model with decoder (`model/`)
 * RTL of every unit at full size, COMPARE_SLOTS = 6 (`rtl/`), frozen at 8ef9eaf
 * registered resets and handshake flops: no port-to-port path (`runs/reset-ports.rst`)
@@ -61,24 +67,27 @@ Closed:
 * self-checking testbench, twelve runs, with the model's vectors (`tb/`, `tests/cases/`)
 * constraints for the func and shift modes (`constraints/`)
 * flow from synthesis to GDS on the 50% outline: floorplan with macros on the M4 tracks, scan swap and 16 chains, spares, power grid, placement, clock trees, routing, post-route repair, fill (`flow/`, `runs/closure.rst`)
-* whole sign-off of revision A: SIGNOFF PASS (`make signoff`)
-* own checks: scan shift through every chain, four-state run, utilization and Vt share (`make own-checks`)
-* revision B patch, model and bench, passing on the patched copy (`eco/`, `make eco-tree`)
-* hand-off views of both revisions (`make handoff`: GDS, netlists, LEF, Liberty and SPEF at SS, TT and FF, standalone SDCs; built, not committed) and integration notes (`doc/integration.rst`)
-* whole sign-off of revision B: SIGNOFF PASS
-
-* revision B ECO on revision A's routed database (`make eco-revb`, `runs/eco-revb.rst`): 81 cells added, 12 moved, setup closed by the post-route repair
+* revision B: patch, model and bench (`eco/revb.patch`), ECO on revision A's routed database (`make eco-revb`, `runs/eco-revb.rst`), its stages now rerun only when their inputs' content changes (shown in `runs/eco-revb.rst`)
+* revision A1: patch, model and bench (`eco/reva1.patch`), metal-only ECO with spare cells (`make eco-a1`, `runs/eco-a1.rst`), changed masks listed by a layer-by-layer XOR
+* revision A rebuilds exactly: the release run's stream has an empty XOR against route-6's on every layer (`runs/eco-a1.rst`)
+* whole sign-off of all three revisions by `make signoff` in one clean clone (in two steps, described above): SIGNOFF PASS on each, own checks pass on each
+* hand-off views of all three revisions (`make handoff`: GDS, netlists, LEF, Liberty and SPEF at SS, TT and FF, standalone SDCs; built, not committed) and integration notes (`doc/integration.rst`)
 
 Open:
 
 * nothing in `signoff/pending`
-* `eco_revb.tcl` gained a final re-proof step after eco-1 ran it, so eco-1's database comes from the script without that step; the next `make eco-revb` from a clean checkout reruns the ECO stage with the committed script (not yet done)
 
-Noticed and left alone: the post-route repair stage routes a handful of nets
-with whole-design passes of the detailed router (about 7 minutes each); 6 of
-15,166 rtl compare points (slot age matrix bits) rest on 20,000 random cycles,
-not a proof; the ECO stage's dependencies are file dates, not content
-digests as in the flow, so a fresh checkout reruns it.
+Noticed and left alone: the reset net `net3920`, which revision A1 reroutes
+across the die with every other wire held, reaches 314 ps of the 0.32 ns
+slew limit in the flow's extraction (signoff passes it); routing A1's
+touched nets on M2 to M4 alone would have kept four more masks but was not
+tried; revision B's post-route repair routes a handful of nets with
+whole-design passes of the detailed router (about 7 minutes each); 6 of
+about 15,170 rtl compare points (slot age matrix bits) rest on 20,000 random
+cycles, not a proof. Found by reading release 1.0's Makefile: its `make
+signoff` did not build revision B's vectors, so in a clean checkout revision
+B's bench replayed revision A's (FAR_LITERALS clear only); `make signoff`
+now builds them (`eco-vectors`) first.
 
 ## Revision B
 
@@ -86,15 +95,44 @@ Revision B sends a 4-byte match whose distance is over 256 bytes as four
 literals when CTRL bit 8 (FAR_LITERALS, reset 0) is set; with the bit clear
 it behaves exactly as revision A (specification, *Far literals*). It is
 built from revision A's routed database by a scripted ECO, not by the flow.
+The release run rebuilt it from the committed script: 118 cells resized and
+14 moved where `eco-1` had 136 and 12, and setup +6.7 ps where `eco-1` had
++8.0 ps. The cause of the difference was not traced.
 
 | Figure | Revision B | Run |
 |---|---|---|
-| cells added / moved (goals 150 / 300) | 81 / 12 (2 spares removed, 136 resized) | `eco-1`, release-b |
-| setup, func SS | +8.0 ps (-274.7 ps before the post-route repair) | `eco-1`, release-b |
-| hold | +5.0 ps | `eco-1`, release-b |
-| die, utilization | 35,001 um2, 49.7%; 39,503 placed cells | `eco-1`, release-b |
-| IR drop, power | 2.49%, 179.2 mW | `eco-1`, release-b |
-| sign-off (`signoff run signoff/dce_eco.toml`) | SIGNOFF PASS (29 checks) | `eco-1`, release-b |
+| cells added / moved (goals 150 / 300) | 81 / 14 (2 spares removed, 118 resized) | release-1.1 |
+| setup, func SS | +6.7 ps (-274.7 ps before the post-route repair in `eco-1`) | release-1.1 |
+| hold | +5.0 ps | release-1.1 |
+| die, utilization | 35,001 um2, 49.7%; 39,503 placed cells | release-1.1 |
+| IR drop, power | 2.49%, 179.2 mW | release-1.1 |
+| sign-off (`signoff run signoff/dce_eco.toml`) | SIGNOFF PASS (28 checks) | release-1.1 |
+
+## Revision A1
+
+Revision A1 adds STATUS bit 3, ERROR, set when a block is discarded for a
+framing or length error and cleared like the counters (specification,
+*ECO provision*; interface, *Status* and *Counters*). It is a metal-only
+change on revision A's base layers, made with spare cells only
+(`flow/scripts/eco_a1.tcl`, `runs/eco-a1.rst`). Revision B does not contain
+it.
+
+| Target | Measured, revision A1 | Run |
+|---|---|---|
+| no cell added, removed, resized or moved; base layers, clock tree, ports, pins, pin order and outline kept | 0 / 0 / 0 / 0; every [frozen] item passes | release-1.1 |
+| only the touched nets routed | 18 nets rerouted, every other net's DEF entry unchanged | `eco-a1`, release-1.1 |
+| core_clk 1.111 ns at SS, hold at every corner | setup +13.5 ps, hold +5.1 ps | release-1.1 |
+| max slew 0.32 ns on every touched net | worst 314 ps (`net3920`), no pin over in signoff | `eco-a1`, release-1.1 |
+| changed masks | M1 to M6 and V1 to V5 (11 layers); every layer from V0 down, and M7 and up, unchanged | `eco-a1`, release-1.1 |
+| revision A rebuilds exactly | empty XOR on every layer, DEF and netlist identical | release-1.1 against `route-6` |
+| scan | `spare_flop_core0` is flop 168 of 255 in chain 9; scan shift passes | release-1.1 |
+| IR drop, power | 2.49%, 179.2 mW | release-1.1 |
+| sign-off (`signoff run signoff/dce_a1.toml`) | SIGNOFF PASS (28 checks) | release-1.1 |
+
+The bench runs every case of the review on revision A1, and its workload
+gives the same 1,036 and 18 cycles. The hand-off views have the same
+abstract and pin tables as revision A's, and their Liberty numbers are
+within 0.72 ps (`make handoff-compare`).
 
 ## Use
 
@@ -112,15 +150,18 @@ Other targets: `make vectors` (bench vectors from the model), `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make repair`
 (post-route repair), `make final`, `make check-port-paths`, `make
 mutant-proof`, `make eco-tree` (revision B's patched copy) and `make
-eco-revb` (the ECO on the routed database), `make handoff` (GDS, netlists,
-LEF, Liberty and SPEF at SS, TT and FF, and standalone SDCs, for both
-revisions, in `build/handoff/`), `make signoff` (every stage and the ECO,
-then the whole sign-off run and the own checks for revision A and then B;
-about 3 hours on 8 cores from an empty `build/`), `make own-checks`, `make
-picture` (the routed layout for this README).
+eco-revb` (its ECO on the routed database), `make a1-tree`, `make
+a1-function` and `make eco-a1` (revision A1's patched copy, its bench and
+its metal-only ECO, with the touched-net report and the mask list), `make
+gds-xor-self-test`, `make handoff` (GDS, netlists, LEF, Liberty and SPEF at
+SS, TT and FF, and standalone SDCs, for all three revisions, in
+`build/handoff/`), `make handoff-compare` (revision A1's views against A's),
+`make signoff` (every stage and both ECOs, then the whole sign-off run and
+the own checks for revisions A, B and A1; about 3 hours 45 minutes on 8 threads from an empty `build/`, counting both steps of release-1.1), `make own-checks`,
+`make picture` (the routed layout for this README).
 
 Build results go to `build/`, which may be a link to a cache folder. Each
-flow stage reruns only when the content of its inputs changes.
+flow and ECO stage reruns only when the content of its inputs changes.
 
 ## Tools
 
@@ -130,7 +171,7 @@ The project needs, as installed on the `chip` machine image:
 * OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), with the ASAP7 platform
 * Yosys (with read_slang), SymbiYosys and yosys-abc
 * Verilator 5, and Icarus Verilog for the own checks
-* Python 3.11 (standard library only)
+* Python 3.11 (standard library only), and a Python with KLayout's module as `$PYTHON_EXE` for the stream XOR
 * for `make picture` only: xvfb-run and ImageMagick
 
 ## Layout of the repository
