@@ -472,18 +472,25 @@ proc distance {a b} {
 
 # A gate comes from the nearest free spare of its function within reach, otherwise it is new. The
 # spare clusters stand 12 um from the centre of select, so the reach covers select and its
-# neighbours but not the far units.
+# neighbours but not the far units. Spares at the same distance go by name: the array's keys are
+# object addresses, whose order differs from run to run, and an order-dependent tie made two
+# rebuilds take different spares.
 set spare_reach_um 40
 proc add_gate {master_name location} {
   set master [$::db findMaster $master_name]
   set function [function_of $master]
   set best ""
+  set best_far 0
   set reach [ord::microns_to_dbu $::spare_reach_um]
   foreach spare [array names ::free_spare] {
     set far [distance [$spare getLocation] $location]
-    if {[function_of [$spare getMaster]] eq $function && $far <= $reach
-        && ($best eq "" || $far < [distance [$best getLocation] $location])} {
+    if {[function_of [$spare getMaster]] ne $function || $far > $reach} {
+      continue
+    }
+    if {$best eq "" || $far < $best_far
+        || ($far == $best_far && [string compare [$spare getName] [$best getName]] < 0)} {
       set best $spare
+      set best_far $far
     }
   }
   if {$best ne ""} {
