@@ -11,6 +11,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include eco/eco_flow.mk
 include eco/eco_a1.mk
+include grade/grade.mk
 include signoff/scripts/checks.mk
 
 RTL = rtl/dce_pkg.sv $(filter-out rtl/dce_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -375,3 +375,65 @@ concern the metal-only layout, and their outcomes are in the run record of
      - the XOR of revision A's stream from the release run against the
        one A1 was developed on: empty on every layer, in the run record of
        ``eco-a1``
+
+Speed grade at 1 GHz
+--------------------
+
+The review of the speed grade ``dce_1ghz`` (specification, *Speed grade at
+1 GHz*) read the requirements, the plan, both limits files and the flow's
+floorplan and repair scripts. Its outcomes are in the run record of the
+grade, ``runs/g1ghz.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome or fix
+     - Covered by
+   * - G1
+     - The pin script bounds each port group only to a stretch of its
+       edge, and places pins after global placement, where the logic pulls
+       them. The grade's logic differs, so ``m_axis_tdata`` could land
+       anywhere in its 100 um window and the grade would no longer fit
+       revision A's place, while only the die area is bounded.
+     - high
+     - The grade's pins are set from a table generated from revision A's
+       routed database (``grade/pin_table.py``); the pin placer is not run,
+       and the table must name every signal port and nothing else, or the
+       floorplan stops. The grade's sign-off keeps ports, pins, pin_order
+       and outline against revision A's routed database.
+     - signoff frozen items of ``signoff/dce_1ghz.toml``; the comparison of
+       the grade's LEF with revision A's (``make handoff-compare-1ghz``)
+   * - G2
+     - The select loop has one register, so moving logic across a register
+       cannot shorten it, and the locked select harness connects
+       ``dce_select`` by revision A's ports and compares every output every
+       cycle.
+     - medium
+     - ``dce_select`` keeps revision A's ports and their cycles. Logic moves
+       across a register only in units that no locked harness connects to.
+     - ``make g1ghz-select-proof`` and the plain-select comparison on the
+       grade's select
+   * - G3
+     - Eight copies of the sweep enable with the same next state have equal
+       inputs, and synthesis merges them into one flop, whose buffer tree to
+       the 512 write-data pins (about 1,050 ps) exceeds the 970 ps budget.
+     - medium
+     - Each copy takes its next state from its own output and carries a
+       keep attribute.
+     - the count of ``sweep_copy`` flops in the grade's synthesized
+       netlist, in the run record
+   * - G4
+     - Hold repair stops where a delay cell would take setup below its
+       margin, so a macro input that needs hold at FF and whose setup
+       misses at 1.000 ns gets no delay cells, and hold fails too; the
+       fallback period would then not exist.
+     - medium
+     - The grade's hold repair may take setup further where it already
+       misses (``-allow_setup_violations``), so hold passes at FF in every
+       mode whatever setup does.
+     - hold at FF in both modes on every routed run of the grade, in the
+       run record

@@ -652,3 +652,82 @@ is STATUS. That answer carries the entry unchanged, and a cfg reset still
 loads 0, because ERROR enters only the STATUS register value. In the layout
 ``status_error`` is the spare flop ``spare_flop_core0``, which keeps its
 name, so the equivalence checks match it by function.
+
+Speed grade at 1 GHz
+~~~~~~~~~~~~~~~~~~~~
+
+The speed grade ``dce_1ghz`` has revision A's function, cycle for cycle at
+every port, revision A's outline, pin places and supply pins, and runs
+core_clk at 1.000 ns and cfg_clk at 2.000 ns, still divided by two at the
+chip top and in phase with it. Scan shift stays at 10 ns on both ports. The
+uncertainty, the derates, the corners, the external port delays (400 ps in
+and 560 ps out on the DMA and write-buffer ports, 1,000 ps each way on
+AXI4-Lite), the drop limit of 3% per rail and the reset lengths (which count
+cycles) are revision A's. Revisions A, B and A1 keep their inputs byte for
+byte; the grade is built from a patch to a copy of the frozen tree, with its
+own constraints (``constraints/dce_1ghz_func.sdc``), synthesis settings and
+build folder, and sign-off configuration ``signoff/dce_1ghz.toml``.
+
+The budgets follow from the period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Path
+     - Budget
+     - Derivation
+   * - core_clk register to register
+     - 970 ps
+     - 1,000 ps less 30 ps setup uncertainty
+   * - cfg_clk register to register
+     - 1,935 ps
+     - 2,000 ps less 65 ps
+   * - crossings between the two clocks
+     - one core_clk period
+     - less the capturing clock's setup uncertainty
+   * - DMA inputs (``s_axis_*``, ``core_rst_n``) to registers
+     - 570 ps
+     - 1,000 less 400 external, less 30
+   * - registers to ``s_axis_tready`` and ``m_axis_*``
+     - 410 ps
+     - 1,000 less 560 external, less 30
+   * - AXI4-Lite, each way
+     - 935 ps
+     - 2,000 less 1,000 external, less 65
+
+Port budgets count from the registers' mean clock arrival, as in revision A.
+The internal share of every core_clk port path is 111 ps smaller than
+revision A's, the whole period change.
+
+The SRAM power estimates for the static drop are scaled by 10/9 for the
+frequency and rounded up: 2.78 mW for each 64x64, 128x64 and 256x32 macro
+and 4.45 mW for each 256x128. SLVT may take up to 25% of the cells, as in
+revision A, and the grade's leakage is reported beside revision A's from the
+same workload.
+
+The grade's pins take revision A's positions, layers and sizes from a pin
+table generated from revision A's routed database (``grade/pin_table.py``,
+``make pin-table``); the pin placer is not run. The M7 supply pins come from
+the same grid on the same outline. ``dce_select`` must keep revision A's ports
+and their cycles, since the select proof and the plain-select comparison
+connect to it; the grade leaves it as it is.
+
+The grade's changes to the RTL, each cycle-equivalent at every port, are in
+``grade/g1ghz.patch``, which also points the copy's ``design.json`` at the
+grade's clocks and constraints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unit
+     - Change
+   * - ``dce_hash``
+     - Each of the eight banks has its own copy of the sweep flag
+       (``g_bank[b].sweep_copy``), which follows the input stage's rule (set
+       by core reset, cleared after the last bucket) and so equals the
+       input stage's flag at every edge. Each copy drives only its bank's
+       write port. The copies are kept, and each reads its own output, so
+       synthesis does not merge them. The input stage's ``sweep_we`` output,
+       which nothing else read, goes.

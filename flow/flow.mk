@@ -2,9 +2,11 @@
 
 FLOW_BUILD ?= build/flow
 FLOW_RTL ?= rtl/dce_pkg.sv $(filter-out rtl/dce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_SDC = constraints/dce_func.sdc
-FLOW_SCRIPTS = flow/scripts
-FLOW_THREADS = 8
+FLOW_SDC ?= constraints/dce_func.sdc
+# synthesis settings; the 1 GHz grade names its own, which include these
+FLOW_CONFIG ?= flow/config.mk
+FLOW_SCRIPTS ?= flow/scripts
+FLOW_THREADS ?= 8
 
 # content stamps
 # A stage depends on a digest of its own inputs, which is rewritten only when their content
@@ -21,10 +23,10 @@ endef
 FLOW_ORFS_WORK = $(abspath $(FLOW_BUILD))/orfs
 FLOW_ORFS_RESULTS = $(FLOW_ORFS_WORK)/results/asap7/dce/base
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS_WORK) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_ORFS_WORK) \
   VERILOG_FILES="$(abspath $(FLOW_RTL))" DONT_USE_CELLS='$$(DCE_DONT_USE_CELLS)'
 
-$(FLOW_BUILD)/stamps/synth: $(FLOW_RTL) $(FLOW_SDC) flow/config.mk
+$(FLOW_BUILD)/stamps/synth: $(FLOW_RTL) $(FLOW_SDC) $(sort flow/config.mk $(FLOW_CONFIG))
 	+$(flow_digest)
 
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/stamps/synth
@@ -38,7 +40,8 @@ $(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/stamps/synth
 # floorplan and placement
 FLOW_OPENROAD = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
   openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
-FLOW_COMMON = $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC)
+# FLOW_EXTRA: files that the grade's stage scripts source besides these
+FLOW_COMMON = $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC) $(FLOW_EXTRA)
 
 $(FLOW_BUILD)/stamps/floorplan: $(FLOW_COMMON) $(FLOW_SCRIPTS)/floorplan.tcl \
     $(FLOW_SCRIPTS)/macro_place.tcl $(FLOW_SCRIPTS)/pin_place.tcl $(FLOW_SCRIPTS)/scan_swap.tcl \

@@ -6,6 +6,12 @@ HANDOFF_WORK ?= $(HANDOFF_OUT)/work
 HANDOFF_A ?= $(FLOW_BUILD)/6_final
 HANDOFF_B ?= build/eco/6_eco
 HANDOFF_A1 ?= build/eco_a1/6_a1
+HANDOFF_G1 ?= build/g1ghz/6_final
+# functional constraints of each; the 1 GHz grade has its own
+HANDOFF_SDC_A = constraints/dce_func.sdc
+HANDOFF_SDC_B = constraints/dce_func.sdc
+HANDOFF_SDC_A1 = constraints/dce_func.sdc
+HANDOFF_SDC_G1 = constraints/dce_1ghz_func.sdc
 # The sessions are mostly single-threaded timing work, so make -j runs them side by side.
 HANDOFF_THREADS ?= 1
 HANDOFF_CORNERS = SS TT FF
@@ -97,8 +103,10 @@ $(HANDOFF_WORK)/liberty/%.lib: $(HANDOFF_PLATFORM_LIBS)/%.lib
 # keep their arcs, and they leave out the clock ports' driving cell.
 HANDOFF_SDC_SCRIPTS = $(FLOW_SCRIPTS)/handoff_sdc.tcl $(FLOW_SCRIPTS)/handoff_libs.tcl $(HANDOFF_SEQ_LIBS)
 
-$(HANDOFF_OUT)/%/dce_func.sdc: $(HANDOFF_OUT)/%/dce_SS.spef constraints/dce_func.sdc $(HANDOFF_SDC_SCRIPTS)
-	$(call handoff_run,$*,sdc_func,SIGNOFF_MODE=func HANDOFF_SDC=constraints/dce_func.sdc HANDOFF_SPEF=$< \
+# The functional constraints follow the revision, so their prerequisite is expanded a second time.
+.SECONDEXPANSION:
+$(HANDOFF_OUT)/%/dce_func.sdc: $(HANDOFF_OUT)/%/dce_SS.spef $$(HANDOFF_SDC_$$*) $(HANDOFF_SDC_SCRIPTS)
+	$(call handoff_run,$*,sdc_func,SIGNOFF_MODE=func HANDOFF_SDC=$(HANDOFF_SDC_$*) HANDOFF_SPEF=$< \
 	  HANDOFF_SDC_OUT=$@ HANDOFF_TITLE="revision $* in functional mode with scan_en at 0",handoff_sdc.tcl)
 	@$(call handoff_sdc_check,$@)
 
@@ -107,8 +115,8 @@ $(HANDOFF_OUT)/%/dce_shift.sdc: $(HANDOFF_OUT)/%/dce_SS.spef constraints/dce_shi
 	  HANDOFF_SDC_OUT=$@ HANDOFF_TITLE="revision $* in scan shift",handoff_sdc.tcl)
 	@$(call handoff_sdc_check,$@)
 
-$(HANDOFF_WORK)/%/dce_model.sdc: $(HANDOFF_OUT)/%/dce_SS.spef constraints/dce_func.sdc $(HANDOFF_SDC_SCRIPTS)
-	$(call handoff_run,$*,sdc_model,HANDOFF_SDC=constraints/dce_func.sdc HANDOFF_SPEF=$< HANDOFF_SDC_OUT=$@ \
+$(HANDOFF_WORK)/%/dce_model.sdc: $(HANDOFF_OUT)/%/dce_SS.spef $$(HANDOFF_SDC_$$*) $(HANDOFF_SDC_SCRIPTS)
+	$(call handoff_run,$*,sdc_model,HANDOFF_SDC=$(HANDOFF_SDC_$*) HANDOFF_SPEF=$< HANDOFF_SDC_OUT=$@ \
 	  HANDOFF_NO_CLOCK_DRIVER=1 HANDOFF_TITLE="revision $* in functional mode with scan_en free and no clock driver",handoff_sdc.tcl)
 	@$(call handoff_sdc_check,$@)
 
@@ -120,13 +128,14 @@ $(HANDOFF_OUT)/%/dce_$(1).lib: $(HANDOFF_OUT)/%/dce_$(1).spef $(HANDOFF_WORK)/%/
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(corner))))
 
-# Revision A needs only its own database. Revisions B and A1 come from their ECO scripts, and
-# without those databases handoff-b, handoff-a1 and handoff fail.
-.PHONY: handoff handoff-a handoff-b handoff-a1
+# Revision A needs only its own database. Revisions B and A1 come from their ECO scripts and the
+# 1 GHz grade from its own flow; without those databases handoff-b, handoff-a1, handoff-1ghz and
+# handoff fail.
+.PHONY: handoff handoff-a handoff-b handoff-a1 handoff-1ghz
 handoff_targets = $(HANDOFF_WORK)/$(1)/input.sha256 $(HANDOFF_WORK)/$(1)/dce_model.sdc $(HANDOFF_SEQ_LIBS) \
   $(addprefix $(HANDOFF_OUT)/$(1)/,$(HANDOFF_VIEWS))
 
-handoff: handoff-a handoff-b handoff-a1
+handoff: handoff-a handoff-b handoff-a1 handoff-1ghz
 
 handoff-a: $(call handoff_targets,A)
 	$(call handoff_check,A)
@@ -137,8 +146,18 @@ handoff-b: $(call handoff_targets,B)
 handoff-a1: $(call handoff_targets,A1)
 	$(call handoff_check,A1)
 
+handoff-1ghz: $(call handoff_targets,G1)
+	$(call handoff_check,G1)
+
 # Revision A1 against revision A, view by view
-.PHONY: handoff-compare
+.PHONY: handoff-compare handoff-compare-1ghz
 handoff-compare: handoff-a handoff-a1
 	$(PYTHON) $(FLOW_SCRIPTS)/views_compare.py $(HANDOFF_OUT)/A $(HANDOFF_OUT)/A1 > $(HANDOFF_WORK)/compare_A_A1.txt
 	cat $(HANDOFF_WORK)/compare_A_A1.txt
+
+# The 1 GHz grade's abstract against revision A's: size, pins and layers must be equal
+handoff-compare-1ghz: handoff-a handoff-1ghz
+	$(PYTHON) grade/lef_compare.py $(HANDOFF_OUT)/A/dce.lef $(HANDOFF_OUT)/G1/dce.lef \
+	  > $(HANDOFF_WORK)/compare_A_G1_lef.txt || { cat $(HANDOFF_WORK)/compare_A_G1_lef.txt; exit 1; }
+	$(PYTHON) $(FLOW_SCRIPTS)/views_compare.py $(HANDOFF_OUT)/A $(HANDOFF_OUT)/G1 > $(HANDOFF_WORK)/compare_A_G1.txt
+	cat $(HANDOFF_WORK)/compare_A_G1_lef.txt $(HANDOFF_WORK)/compare_A_G1.txt

@@ -1,0 +1,17 @@
+# Shared set-up of the 1 GHz grade's flow stages: revision A's (load_revision_a.tcl, a copy of the
+# flow's load.tcl that the grade's build lays beside this file), with the grade's changes below.
+
+source [file join [file dirname [info script]] load_revision_a.tcl]
+
+# Hold passes in every mode whatever setup does: where setup already misses, hold repair may take
+# it further, so a macro input that needs hold at the fast corner still gets its delay cells.
+# Every stage's hold repair therefore runs with -allow_setup_violations.
+if {![llength [info commands repair_timing_revision_a]]} {
+  rename repair_timing repair_timing_revision_a
+  proc repair_timing {args} {
+    if {[lsearch -exact $args -hold] >= 0 && [lsearch -exact $args -allow_setup_violations] < 0} {
+      lappend args -allow_setup_violations
+    }
+    uplevel 1 [list repair_timing_revision_a {*}$args]
+  }
+}

@@ -1,0 +1,131 @@
+Speed grade at 1 GHz
+====================
+
+The grade ``dce_1ghz`` runs revision A's function at core_clk 1.000 ns
+(specification, *Speed grade at 1 GHz*). This record holds the baseline from
+which its fixes were chosen, and each run of the grade with a table by path
+class before and after. Path classes come from ``make g1ghz-classes``
+(``grade/path_classes.tcl`` and ``grade/path_classes.py``): the worst path to
+each endpoint below a slack at the slow corner, grouped by start unit and
+launch (flop, macro or port) and end unit and capture, with the count, worst
+slack and TNS of each, the median logic levels (cells other than buffers and
+inverters) and the mean shares of wire delay and of buffer and inverter delay
+in the data path. The script fails when the number of paths it reads differs
+from the timer's count or a summary line does not parse; both were seen to
+fail on a file with one path taken out and on a summary with a stray word.
+
+Baseline: revision A's netlist at 1.000 ns (``g1ghz-base``)
+------------------------------------------------------------
+
+``make g1ghz-baseline`` ran revision A's synthesized netlist (``1_synth.odb``
+of route-6, copied into ``build/g1ghz_base`` in place of a synthesis run, with
+the stamp that make writes for it) through floorplan, placement, clock trees
+and global route with the flow's own scripts, the grade's constraints and
+revision A's pins from the pin table, at six threads. Revision A's floorplan
+is that of the flow's scripts, unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - cells
+     - utilization
+     - SLVT
+   * - placement (ideal clocks)
+     - +61.7 ps
+     - 0
+     - -8.8 ps
+     - 35,315
+     - 48.3%
+     - 0
+   * - clock trees, after repair
+     - -7.0 ps
+     - -40.5 ps
+     - +7.1 ps
+     - 38,357
+     - 49.4%
+     - 100
+   * - global route, after repair
+     - +9.0 ps
+     - 0
+     - -12.3 ps
+     - 39,394
+     - 49.7%
+     - 136
+
+Global routing had no overflow on any layer (19.4% of the resources used).
+cfg_clk's alignment chain came out at six buffers, as in revision A, since
+the insertion delays are the same tree's. Before repair at global route, 117
+endpoints failed setup (WNS -43.1 ps); repair met them with its 10 ps margin.
+
+The same run's clock-tree database, with the clock-tree stage's estimate,
+gives these classes below 30 ps of slack (114 endpoints):
+
+.. code-block:: text
+
+   ==============  ===============  =========  ======  ======  ======  ======  ========
+   start (launch)  end (capture)    endpoints  WNS ps  TNS ps  levels  wire %  buffer %
+   ==============  ===============  =========  ======  ======  ======  ======  ========
+   hash (flop)     hash (flop)      41         -7.0    -27.9   11      3       27
+   slot (flop)     history (macro)  7          -4.1    -8.5    8       2       51
+   slot (flop)     slot (flop)      4          -4.1    -4.1    8       4       43
+   input (flop)    encode (macro)   33         8.5     0.0     9       7       25
+   buffer (flop)   output (flop)    9          13.8    0.0     5       9       49
+   s_axis (port)   input (flop)     19         15.0    0.0     4       16      49
+   hash (macro)    hash (flop)      1          27.7    0.0     11      2       14
+   ==============  ===============  =========  ======  ======  ======  ======  ========
+
+and at global route, after repair (69 endpoints):
+
+.. code-block:: text
+
+   ==============  ==============  =========  ======  ======  ======  ======  ========
+   start (launch)  end (capture)   endpoints  WNS ps  TNS ps  levels  wire %  buffer %
+   ==============  ==============  =========  ======  ======  ======  ======  ========
+   slot (flop)     history (flop)  11         9.0     0.0     6       2       49
+   slot (flop)     slot (flop)     4          10.1    0.0     7.5     4       45
+   hash (flop)     hash (flop)     13         10.7    0.0     11      5       24
+   hash (macro)    hash (flop)     22         10.8    0.0     11.5    3       8
+   buffer (flop)   output (flop)   7          15.5    0.0     5       7       60
+   s_axis (port)   input (flop)    12         21.9    0.0     4       12      51
+   ==============  ==============  =========  ======  ======  ======  ======  ========
+
+No setup endpoint fails at global route. Three hold endpoints fail at the
+fast corner, all on the address of history bank 0, launched by compare-slot
+registers (``g_slot[3].u_slot/req_base[11]`` -12.3 ps, ``req_base[8]``
+-2.6 ps, ``g_slot[4].u_slot/rd_word_hi[3]`` -2.1 ps). Hold repair stopped
+there (RSZ-0064) after 13 delay cells, because the same pins have only about
+9 ps of setup, against its 10 ps setup margin: the case of review G4. The
+clock hookup could advance bank 0's clock by only 5.8 ps at the slow corner
+(2.5 ps at the fast one), since no register-tree tap within its 60 um reach
+gave more, against about 25 ps of hold wanted at placement.
+
+For comparison, revision A's own routed-and-repaired global-route database
+timed at 1.000 ns without new repair gives WNS -101.7 ps, TNS -10,826.6 ps
+over 274 endpoints, the largest classes being the DMA input port to the raw
+data lanes (91 endpoints, -101.7 ps, 55% buffer delay) and the sweep flag to
+the hash banks' write data (54 endpoints, -100.0 ps, 75% buffer delay). Both
+are buffer trees that repair at 1.000 ns rebuilt within budget in the
+baseline.
+
+What the baseline decided
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The failing class is hold on the history banks' address from the compare
+  slots, with setup nearly met on the same pins. Hold repair in every stage
+  of the grade may take setup further where it misses
+  (``-allow_setup_violations``, in the grade's ``load.tcl``), per review G4.
+- The sweep flag gets one copy per hash bank (review G3). In the baseline the
+  flag's class does not appear within 30 ps after repair, so this change
+  follows the plan rather than a failing class; it takes the 512 write-data
+  loads off one flop, so that repair has no deep tree to build there.
+- The raw-data lanes were written as a change (a lane takes the port data
+  whenever its beat is due, so its enables hang on registers only), and the
+  bench passed on it, but the baseline shows the port class at +15 to +22 ps,
+  so it was left out of the grade's patch.
+- No floorplan change: no class is wire-dominated (wire at most 16% of the
+  path), and global routing has no overflow.
