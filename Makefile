@@ -43,18 +43,25 @@ function:
 early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_place.odb
 
-CI_STEPS = model-check select-proof mutant-proof function check-port-paths place check-floorplan early
+CI_STEPS = model-check select-proof mutant-proof function g1ghz-select-proof g1ghz-ci check-port-paths place \
+  check-floorplan early
 
 # Each step stops make on a failure, so reaching the summary means all passed.
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Whole sign-off from the committed files, revision A, then revision B and revision A1: every stage
-# and both ECOs, the sign-off command, then our own checks on each. Every step runs, and make fails
-# if any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Whole sign-off from the committed files: revision A, then revision B and revision A1, every stage
+# and both ECOs, and beside them the 1 GHz grade's own flow, which needs revision A's database only
+# for its sign-off's frozen start. The grade's flow runs in the background at its pinned thread
+# count, with its log in build/g1ghz.log. Then the sign-off command and our own checks on each.
+# Every step runs, and make fails if any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final netlist eco-tree eco-vectors eco-revb a1-tree a1-vectors eco-a1
+signoff:
 	status=0; \
+	mkdir -p build; \
+	{ $(MAKE) --no-print-directory g1ghz > build/g1ghz.log 2>&1; } & grade=$$!; \
+	$(MAKE) --no-print-directory final netlist eco-tree eco-vectors eco-revb a1-tree a1-vectors eco-a1 || status=1; \
+	wait $$grade || { echo "the 1 GHz grade's flow failed, see build/g1ghz.log"; tail -20 build/g1ghz.log; status=1; }; \
 	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run signoff/dce_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -63,6 +70,8 @@ signoff: final netlist eco-tree eco-vectors eco-revb a1-tree a1-vectors eco-a1
 	$(SIGNOFF) run signoff/dce_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(A1_BUILD)/6_a1.v CHECK_ODB=$(A1_BUILD)/6_a1.odb \
 	  CHECK_BUILD=build/checks_a1 CHECK_LOCATE=spare_flop_core0 || status=1; \
+	$(SIGNOFF) run signoff/dce_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
 	exit $$status
 
 # Layout picture for the README (needs xvfb-run and ImageMagick, from Debian's xvfb and imagemagick).

@@ -432,8 +432,11 @@ grade, ``runs/g1ghz.rst``.
        misses at 1.000 ns gets no delay cells, and hold fails too; the
        fallback period would then not exist.
      - medium
-     - The grade's hold repair may take setup further where it already
-       misses (``-allow_setup_violations``), so hold passes at FF in every
-       mode whatever setup does.
+     - The grade's post-route hold repair, in both modes, may take setup
+       further where it already misses (``-allow_setup_violations``), so
+       hold passes at FF in every mode whatever setup does. The clock-tree
+       and global-route stages keep the setup margin in their hold repair:
+       passing it there, on estimated wires, cost 158 ps of setup on the
+       history write inputs (attempt 1).
      - hold at FF in both modes on every routed run of the grade, in the
        run record

@@ -49,6 +49,10 @@ G1_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(G1_BUILD) FL
 g1ghz-global-route: g1ghz-tree g1ghz-scripts
 	$(G1_FLOW) $(G1_BUILD)/5_1_grt.odb
 
+# the whole grade: final database, GDS and netlist
+g1ghz: g1ghz-tree g1ghz-scripts
+	$(G1_FLOW) $(G1_BUILD)/6_final.odb $(G1_BUILD)/6_final.gds $(G1_BUILD)/6_final.v
+
 # The pin table is generated from revision A's routed database and committed.
 pin-table: $(FLOW_BUILD)/6_final.odb
 	openroad -no_init -no_splash -exit -python grade/pin_table.py $< grade/scripts/pins.tcl
@@ -82,3 +86,10 @@ g1ghz-function: $(G1_TREE)/design.json
 g1ghz-select-proof: $(G1_TREE)/design.json
 	mkdir -p $(G1_BUILD)
 	cd $(G1_TREE) && sby -f -d $(abspath $(G1_BUILD))/select_proof tb/formal/select_proof.sby
+
+# Our own checks on the grade: scan shift through every chain, four-state run, utilization, SLVT
+# share and clock-path slew, with the grade's constraints
+.PHONY: own-checks-1ghz
+own-checks-1ghz:
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(G1_BUILD)/6_final.v CHECK_ODB=$(G1_BUILD)/6_final.odb \
+	  CHECK_CONFIG=grade/config.mk CHECK_BUILD=build/checks_1ghz CHECK_LOCATE="$(foreach b,0 1 2 3 4 5 6 7,u_hash/g_bank[$(b)].sweep_copy)"

@@ -6,6 +6,16 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 load_stage $::env(PATHS_DB)
+# The constraints time the ports against the built tree, so a database without one gives no sense.
+set tree_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    incr tree_cells
+  }
+}
+if {!$tree_cells} {
+  error "path_classes: $::env(PATHS_DB) has no clock tree; classes are taken from the clock-tree stage on"
+}
 set ::clock_tree_built 1
 proc parasitics {} {
   if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {

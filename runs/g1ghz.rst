@@ -129,3 +129,75 @@ What the baseline decided
   so it was left out of the grade's patch.
 - No floorplan change: no class is wire-dominated (wire at most 16% of the
   path), and global routing has no overflow.
+
+Attempt 1 (``g1ghz-1``): sweep copies, mapping at 1,000 ps, hold past setup everywhere
+---------------------------------------------------------------------------------------
+
+The grade's own flow (``make g1ghz-global-route``, eight threads) from
+synthesis of the patched tree, with the sweep flag copied per hash bank, the
+mapping's delay target at 1,000 ps (``ABC_CLOCK_PERIOD_IN_PS``), and every
+hold repair (clock trees, global route, post-route) allowed to take setup
+below its margin. The synthesized netlist holds the eight copies
+(``g_bank[0].sweep_copy`` to ``g_bank[7].sweep_copy``, DFFHQNx1 before the
+scan swap) beside the input stage's own flag (``u_input.sweeping``): review
+G3 is met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - cells
+     - utilization
+     - SLVT
+   * - placement (ideal clocks)
+     - +23.5 ps
+     - 0
+     - -8.8 ps
+     - 36,106
+     - 48.6%
+     - 1
+   * - clock trees, after repair
+     - -158.1 ps
+     - -1,900.8 ps
+     - +8.3 ps
+     - 39,278
+     - 49.6%
+     - 126
+
+The run was stopped in global route's repair, since it was not converging
+toward the baseline. Classes at the clock-tree stage (failing endpoints
+only), against the baseline's at the same stage above:
+
+.. code-block:: text
+
+   ==============  ===============  =========  ======  =======  ======  ======  ========
+   start (launch)  end (capture)    endpoints  WNS ps  TNS ps   levels  wire %  buffer %
+   ==============  ===============  =========  ======  =======  ======  ======  ========
+   input (flop)    history (macro)  18         -158.1  -1430.0  8       3       51
+   input (flop)    hash (macro)     14         -28.3   -350.7   10      2       31
+   s_axis (port)   input (flop)     23         -21.4   -244.2   4       11      59
+   input (flop)    history (flop)   6          -29.3   -117.6   8       1       48
+   hash (macro)    hash (flop)      1          -0.7    -0.7     12      3       5
+   input (flop)    hash (flop)      2          -0.1    -0.1     10      1       31
+   ==============  ===============  =========  ======  =======  ======  ======  ========
+
+Causes, read from the paths and the summaries:
+
+- The clock-tree stage's hold repair, allowed past setup, put 1,233 delay
+  cells in (the baseline's stage 69, held back by the setup margin), among them
+  chains on the history banks' write inputs from the input stage, which need
+  about 50 ps of hold at the fast corner on estimated wires. That class went
+  from absent to -158.1 ps.
+- The mapping at 1,000 ps gave 791 more placed cells than revision A's
+  mapping at 1,111 ps and 38 ps less slack after placement, with ideal
+  clocks; the placement summary's worst unit pair, the hash unit's own paths,
+  fell from +81.4 to +27.4 ps. The sweep copies change only the hash banks'
+  write port, not those paths.
+
+What it decided: attempt 2 keeps revision A's mapping target and lets only
+the post-route repair, on extracted wires, take setup below its margin for
+hold.
