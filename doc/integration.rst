@@ -576,6 +576,33 @@ within 0.72 ps (SS), 0.22 ps (TT) and 0.19 ps (FF) of revision A's, from
 the coupling of the new wires (``make handoff-compare``, run ``eco-a1``).
 Revision B does not contain A1.
 
+Speed grade at 1 GHz
+--------------------
+
+The grade ``dce_1ghz`` is revision A's function at core_clk 1.000 ns and
+cfg_clk 2.000 ns (specification, *Speed grade at 1 GHz*). It is a block of
+its own, built by the whole flow from a patched copy of the tree, so its
+cells, wires and trees are its own; what it shares with revision A is the
+function at every port, cycle for cycle, the outline, every pin's place,
+layer and size, and the M7 supply pins. The chip selects the grade by taking
+the views in ``build/handoff/G1`` (``make handoff-1ghz``) in place of those
+in ``build/handoff/A``, in the same place in the floorplan, and by timing it
+with core_clk at 1.000 ns and cfg_clk at 2.000 ns, divided by two and in phase
+as before. Scan shift stays at 10 ns. Revisions B and A1 are changes of
+revision A and do not apply to the grade.
+
+``make handoff-compare-1ghz`` checks the grade's abstract against revision
+A's: size, class, every pin's direction, use, layer and rectangles, and the
+layers that the obstructions cover must be equal (``grade/lef_compare.py``);
+the obstruction shapes follow the grade's own wiring. What differs:
+
+- the timing abstract: every Liberty number is the grade's own, from its
+  own trees and wires, and its port budgets are those of the faster clock;
+- the power and leakage, reported beside revision A's from the same
+  workload (``make g1ghz-power`` after both sign-off runs), with the
+  SRAM estimates scaled by 10/9;
+- the netlists, parasitics and layout.
+
 Views
 -----
 
@@ -584,9 +611,11 @@ handoff-a`` (revision A, from ``build/flow/6_final.odb`` and ``.gds``, into
 ``build/handoff/A``), ``make handoff-b`` (revision B, from
 ``build/eco/6_eco.odb`` and ``.gds``, into ``build/handoff/B``) and ``make
 handoff-a1`` (revision A1, from ``build/eco_a1/6_a1.odb`` and ``.gds``, into
-``build/handoff/A1``). ``make handoff`` runs all three. A target whose
-database is missing fails and names it, so ``make handoff`` fails until both
-ECO databases exist. ``HANDOFF_A``, ``HANDOFF_B`` and ``HANDOFF_A1`` name
+``build/handoff/A1``), and ``make handoff-1ghz`` (the 1 GHz grade, from
+``build/g1ghz/6_final.odb`` and ``.gds``, into ``build/handoff/G1``), whose
+constraints are the grade's. ``make handoff`` runs all four. A target whose
+database is missing fails and names it, so ``make handoff`` fails until the
+ECO databases and the grade's exist. ``HANDOFF_A``, ``HANDOFF_B`` and ``HANDOFF_A1`` name
 another database by folder and stem (for example
 ``HANDOFF_A=build/route4/6_final``), and ``HANDOFF_OUT`` another output
 folder. The views read the database as it stands and never rebuild it.

@@ -93,3 +93,11 @@ g1ghz-select-proof: $(G1_TREE)/design.json
 own-checks-1ghz:
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(G1_BUILD)/6_final.v CHECK_ODB=$(G1_BUILD)/6_final.odb \
 	  CHECK_CONFIG=grade/config.mk CHECK_BUILD=build/checks_1ghz CHECK_LOCATE="$(foreach b,0 1 2 3 4 5 6 7,u_hash/g_bank[$(b)].sweep_copy)"
+
+# Power of the grade beside revision A's, from each sign-off run's power report on the same workload
+.PHONY: g1ghz-power
+G1_POWER_A ?= build/signoff/dce
+G1_POWER_G1 ?= build/signoff/dce_1ghz
+g1ghz-power:
+	$(PYTHON) grade/power_compare.py A=$(G1_POWER_A):signoff/dce.limits.toml \
+	  dce_1ghz=$(G1_POWER_G1):signoff/dce_1ghz.limits.toml

@@ -192,12 +192,105 @@ Causes, read from the paths and the summaries:
   chains on the history banks' write inputs from the input stage, which need
   about 50 ps of hold at the fast corner on estimated wires. That class went
   from absent to -158.1 ps.
-- The mapping at 1,000 ps gave 791 more placed cells than revision A's
-  mapping at 1,111 ps and 38 ps less slack after placement, with ideal
-  clocks; the placement summary's worst unit pair, the hash unit's own paths,
-  fell from +81.4 to +27.4 ps. The sweep copies change only the hash banks'
-  write port, not those paths.
+- The grade's netlist has 791 more placed cells than revision A's and 38 ps
+  less slack after placement with ideal clocks; the placement summary's worst
+  unit pair, the hash unit's own paths, fell from +81.4 to +27.4 ps. The
+  first guess, the mapping's delay target of 1,000 ps, was wrong: attempt 2
+  mapped at revision A's 1,111 ps and got the same netlist, cell for cell (the
+  mapping script does not use the target). Synthesis of the patched tree
+  differs from revision A's in units that the patch does not touch (history
+  +37 um2, hash +71 um2 with its copies, packer, select and slot allocation a
+  few um2 each), which points at the order in which Yosys numbers and maps
+  cells after any change to the tree, not at the patch's logic.
 
-What it decided: attempt 2 keeps revision A's mapping target and lets only
-the post-route repair, on extracted wires, take setup below its margin for
-hold.
+What it decided: attempt 2 lets only the post-route repair, on extracted
+wires, take setup below its margin for hold (it also kept revision A's
+mapping target, which turned out to change nothing).
+
+Attempt 2 (``g1ghz-2``): sweep copies, hold past setup only after routing
+-------------------------------------------------------------------------
+
+The same patch and flow as attempt 1, with revision A's mapping target and
+the clock-tree and global-route stages' hold repair back under revision A's
+setup margin; only the post-route repair, in both modes, may take setup
+below its margin for hold (review G4). The synthesized netlist is attempt
+1's, cell for cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - cells
+     - utilization
+     - SLVT
+   * - placement (ideal clocks)
+     - +23.5 ps
+     - 0
+     - -8.8 ps
+     - 36,106
+     - 48.6%
+     - 1
+   * - clock trees, after repair
+     - -1.8 ps
+     - -2.4 ps
+     - +8.3 ps
+     - 39,284
+     - 49.6%
+     - 126
+   * - global route, after repair
+     - +9.9 ps
+     - 0
+     - +9.4 ps
+     - 40,238
+     - 50.0%
+     - 188
+
+Global routing had no overflow (20.0% of the resources used). One pin is
+over the slew limit at global route, a scan input in the hash unit
+(``u_hash/write_older[50]`` SI, 328.7 ps against 320 ps), left to the
+post-route repair. cfg_clk's alignment chain is again six buffers.
+
+Classes below 30 ps at global route (143 endpoints), against the baseline's
+69 endpoints in six classes above; no endpoint fails:
+
+.. code-block:: text
+
+   ==============  ===============  =========  ======  ======  ======  ======  ========
+   start (launch)  end (capture)    endpoints  WNS ps  TNS ps  levels  wire %  buffer %
+   ==============  ===============  =========  ======  ======  ======  ======  ========
+   s_axis (port)   input (flop)     43         9.9     0.0     4       20      45
+   hash (macro)    hash (flop)      27         10.3    0.0     12      3       7
+   hash (flop)     hash (flop)      18         11.9    0.0     12      4       21
+   input (flop)    hash (macro)     17         13.5    0.0     10      3       21
+   slot (flop)     history (flop)   6          14.7    0.0     8       2       42
+   slot (flop)     slot (flop)      7          15.0    0.0     9       5       29
+   input (flop)    hash (flop)      9          16.7    0.0     10      2       21
+   hash (flop)     slot (flop)      2          18.3    0.0     7.5     6       46
+   top (flop)      encode (macro)   8          18.4    0.0     6       12      50
+   slot (flop)     select (flop)    12         22.0    0.0     9       3       17
+   slot (flop)     history (macro)  1          24.7    0.0     8       1       51
+   ==============  ===============  =========  ======  ======  ======  ======  ========
+
+The history bank 0 hold misses of the baseline are gone at global route
+(+9.4 ps at the fast corner): the slots' address paths were placed and
+repaired differently, and this time the stage's hold repair fitted its 9
+delay cells within the setup margin. At the clock-tree stage the class tool,
+which reads the constraints afresh on the stage's database, gives -21.4 ps on
+the DMA input class, where the stage's own report gives -1.8 ps; that stage
+sets its port delays before its repair. At global route, where both read the
+constraints after the stage's changes, they agree.
+
+Global route met setup and hold with no overflow, so detailed routing
+started from this database (``make g1ghz``).
+
+A comment was added to the grade's synthesis settings while the run stood
+at global route, and the content stamp then made ``make g1ghz`` synthesize
+and lay out the floorplan again. The new synthesis report is the same as
+the run's, line for line; the run was stopped in placement, and attempt 2's
+placement, clock-tree and global-route databases were put back in order of
+their dates (``touch``), so that routing started from the database measured
+above. A rebuild from the committed files redoes every stage.
