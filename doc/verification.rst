@@ -254,3 +254,44 @@ that an event sets during a core reset fails it at cycle 11,729 (the A1-2
 case), a clear that wins over an event fails it at cycle 375, ERROR merged
 into a table answer fails ``tables`` and ``counters``, and ERROR loaded at a
 cfg reset fails ``counters`` on the read data check.
+
+Speed grade at 1 GHz
+--------------------
+
+The grade ``dce_1ghz`` has revision A's function, so its bench is revision
+A's, unchanged and locked, with revision A's model, scenarios and vectors;
+its copy of the tree (``make g1ghz-tree``) differs only by
+``grade/g1ghz.patch``. The patch adds a copy of the sweep flag to each hash
+bank; each copy follows the input stage's rule, so it equals the input
+stage's flag at every edge, and the bench sees its effect through every hash
+write, the sweep after each core reset included. ``dce_select`` is revision
+A's, and ``make g1ghz-select-proof`` runs the select proof, which is the
+plain-select comparison, on the grade's copy: pass. ``make g1ghz-function``
+ran the sign-off's source groups on the grade (``signoff/dce_1ghz.toml``,
+``--only lock,design,bench,coverage,mutants``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - lock
+     - pass, 3 of 3 items (the bench's files at their locked content)
+   * - design
+     - pass, 14 of 14 items, 12 runs
+   * - bench
+     - 12 of 12 runs pass; block_cycles 1,036 and latency_cycles 18 from
+       ``workload``, revision A's figures
+   * - coverage
+     - lines 100%, branches 99.65% (the else arm at ``dce_encode.sv``
+       line 194, as in revision A)
+   * - mutants
+     - 29 of 30 and 20 of 20 (control) caught; the survivor is revision A's
+       ``xb_ask`` reset (slot 1), which ``make g1ghz-mutant-proof`` proves
+       equivalent on the grade's copy of the tree (abc pdr, pass), with its
+       control mutant failing as it should
+
+No mutant of this draw fell on a sweep copy. CI runs the grade's select
+proof and its lock, design and bench groups (``make g1ghz-select-proof
+g1ghz-ci``).

@@ -101,3 +101,10 @@ G1_POWER_G1 ?= build/signoff/dce_1ghz
 g1ghz-power:
 	$(PYTHON) grade/power_compare.py A=$(G1_POWER_A):signoff/dce.limits.toml \
 	  dce_1ghz=$(G1_POWER_G1):signoff/dce_1ghz.limits.toml
+
+# The mutant that survives in the grade's draw is revision A's xb_ask reset; its proof, run on the
+# grade's own copy of the tree
+.PHONY: g1ghz-mutant-proof
+g1ghz-mutant-proof: $(G1_TREE)/design.json
+	mkdir -p $(G1_BUILD)/formal
+	cd $(G1_TREE) && sby -f -j 2 --prefix $(abspath $(G1_BUILD))/formal/xb_ask tb/formal/xb_ask_proof.sby

@@ -17,3 +17,5 @@ eco-a1-full,2026-12-25,253287c,metal-only ECO on route-6 with a whole-design det
 eco-a1-held,2026-12-25,253287c with uncommitted changes,metal-only ECO on route-6 with held nets as regular wires (GDS; routing and lvs fail),6,39424,5230,49.7,13.5,0.0,5.1,0,269,eco-a1.rst
 eco-a1,2026-12-25,aab98d0,metal-only ECO on route-6 with every other net held (GDS),6,39424,5230,49.7,13.5,0.0,5.1,0,0,eco-a1.rst
 release-1.1,2026-12-25,73898dc,sign-off of revisions A (route-6 rebuilt) / B / A1 from a clean clone (SIGNOFF PASS each),6,39424,5230,49.7,13.5,0.0,5.1,0,0,eco-a1.rst
+g1ghz-base,2026-12-25,b7dc9b9,global route of revision A's netlist at 1.000 ns (grade baseline),6,39394,5231,49.7,9.0,0.0,-12.3,0,,g1ghz.rst
+g1ghz-1,2026-12-25,b7dc9b9,grade attempt 1 through clock trees (stopped),6,39278,5199,49.6,-158.1,-1900.8,8.3,,,g1ghz.rst
