@@ -213,3 +213,43 @@ the ECO stages for real: its clean clone built revision A at 1267b06, and
 after the fast-forward to the commit with these rules ``make signoff``
 redid no stage of revision A and built revision B from the committed
 script (81 cells added, 118 resized, 14 moved, setup +6.7 ps).
+
+Repeatability: two rebuilds of revision B (``revb-det1``, ``revb-det2``)
+-----------------------------------------------------------------------
+
+``release-1.1`` rebuilt revision B from route-6 and the committed script
+and got 118 cells resized, 14 moved and setup +6.7 ps, where eco-1 had 136,
+12 and +8.0 ps. Revision A's database (``6_final.odb``) and revision B's
+synthesized netlist (``synth/1_synth.odb``) were byte for byte the same in
+both builds, and so were the digests of every input of the ECO stage. The
+two ``5_eco.log`` files first part at the patch: eco-1 took the spare gate
+``spare_cluster2_gate6`` where the release took ``spare_cluster2_gate2``
+for the same gate of the patch. Every stage after that differs.
+
+The cause is in ``eco_revb.tcl``: a gate takes the nearest free spare of
+its function, and the free spares are the keys of a Tcl array, which are
+the spares' object addresses. The array's order follows those addresses,
+which differ from session to session, and a spare replaced the best one
+only when strictly nearer, so of two spares at the same distance the first
+in that order won. gate2 and gate6 stand at the same distance from that
+gate. Thread count and inputs were not the cause: both runs used eight
+threads and the same files. The script now breaks a tie by instance name,
+which picks ``spare_cluster2_gate2``.
+
+With the fixed script, ``make eco-tree eco-revb ECO_BUILD=build/eco_det1``
+rebuilt revision B from route-6:
+
+.. code-block:: text
+
+   eco: u_regs.far_literals takes spare_flop_cfg3 on cfg_clk
+   eco: u_select/far_block takes spare_flop_core6 on core_clk
+   eco: 74 new cells, 14 spare gates, 2 spare flops, 0 cells removed
+   post-route repair, func, before: setup -275.2 ps, hold 5.2 ps, slew 0, capacitance 0
+   post-route repair, func: 5 cells added, 361 nets changed, 33 wires removed
+   post-route repair, shift: 0 cells added, 0 nets changed, 0 wires removed
+   clock restore: 2 clock cells moved by repair
+   eco: 81 cells added, 2 removed, 118 resized, 14 moved
+
+Its final report gives setup +6.7 ps and hold +5.0 ps, and its
+``6_eco.def`` is byte for byte the DEF of ``release-1.1``'s revision B,
+whose script took the same spare by the order of that session's addresses.
