@@ -76,11 +76,14 @@ signoff:
 
 # Layout picture for the README (needs xvfb-run and ImageMagick, from Debian's xvfb and imagemagick).
 # The view is drawn large enough to show standard cells, then scaled down.
-picture: $(FLOW_BUILD)/6_final.odb
+# The 1 GHz grade's: make picture PICTURE_BUILD=build/g1ghz PICTURE_OUT=doc/images/dce_1ghz_layout.png
+PICTURE_BUILD ?= $(FLOW_BUILD)
+PICTURE_OUT ?= doc/images/dce_layout.png
+picture: $(PICTURE_BUILD)/6_final.odb
 	mkdir -p doc/images
-	PICTURE_DB=$(FLOW_BUILD)/6_final.odb PICTURE_PNG=$(FLOW_BUILD)/picture.png FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
+	PICTURE_DB=$(PICTURE_BUILD)/6_final.odb PICTURE_PNG=$(PICTURE_BUILD)/picture.png FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
 	  xvfb-run -a openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl
-	convert $(FLOW_BUILD)/picture.png -resize 640x -colors 32 doc/images/dce_layout.png
+	convert $(PICTURE_BUILD)/picture.png -resize 640x -colors 32 $(PICTURE_OUT)
 
 clean:
 	rm -rf build/*

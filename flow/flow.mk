@@ -104,8 +104,9 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/stamps/route
 # post-route repair, one mode a session: the functional constraints (scan_en free, so the shift
 # paths are repaired with them), then the shift constraints. Each reads the wires' parasitics from
 # an extraction of its own.
+# FLOW_REPAIR_EXTRA: what the grade's repair script sources besides these
 $(FLOW_BUILD)/stamps/repair: $(FLOW_COMMON) constraints/dce_shift.sdc $(FLOW_SCRIPTS)/repair_postroute.tcl \
-    $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/reports.tcl
+    $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_REPAIR_EXTRA)
 	+$(flow_digest)
 
 $(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb $(FLOW_BUILD)/stamps/repair

@@ -26,6 +26,7 @@ define grade_scripts
 	mkdir -p $(1)/scripts
 	cp -r flow/scripts $(1)/scripts.new
 	cp flow/scripts/load.tcl $(1)/scripts.new/load_revision_a.tcl
+	cp flow/scripts/repair_postroute.tcl $(1)/scripts.new/repair_postroute_revision_a.tcl
 	cp $(2) $(1)/scripts.new/
 	rsync -rc --delete $(1)/scripts.new/ $(1)/scripts/
 	rm -rf $(1)/scripts.new
@@ -44,7 +45,8 @@ g1ghz-baseline:
 # the grade's own flow, one target of flow.mk at a time
 G1_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(G1_BUILD) FLOW_RTL="$(G1_RTL)" \
   FLOW_SDC=$(G1_SDC) FLOW_CONFIG=grade/config.mk FLOW_SCRIPTS=$(G1_BUILD)/scripts FLOW_THREADS=$(G1_THREADS) \
-  FLOW_EXTRA="$(G1_BUILD)/scripts/load_revision_a.tcl $(G1_BUILD)/scripts/pins.tcl"
+  FLOW_EXTRA="$(G1_BUILD)/scripts/load_revision_a.tcl $(G1_BUILD)/scripts/pins.tcl" \
+  FLOW_REPAIR_EXTRA=$(G1_BUILD)/scripts/repair_postroute_revision_a.tcl
 
 g1ghz-global-route: g1ghz-tree g1ghz-scripts
 	$(G1_FLOW) $(G1_BUILD)/5_1_grt.odb

@@ -142,9 +142,11 @@ The test command, which CI runs, is
 
 It runs the model's self-check, the select proof, the `xb_ask` mutant proof, the sign-off groups that
 need only the sources (`signoff run signoff/dce.toml --only
-lock,design,bench,coverage,mutants`), the port-path check on the synthesized netlist, the flow through placement, the
+lock,design,bench,coverage,mutants`), the select proof on the 1 GHz grade's copy of the tree and the
+grade's lock, design and bench groups (`signoff run signoff/dce_1ghz.toml --only lock,design,bench`),
+the port-path check on the synthesized netlist, the flow through placement, the
 floorplan and scan check, and `signoff run --early` on the placed database.
-It takes about 15 minutes on 8 cores.
+It took about 16 minutes on this machine with other runs beside it.
 
 Other targets: `make vectors` (bench vectors from the model), `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make repair`
@@ -156,9 +158,20 @@ its metal-only ECO, with the touched-net report and the mask list), `make
 gds-xor-self-test`, `make handoff` (GDS, netlists, LEF, Liberty and SPEF at
 SS, TT and FF, and standalone SDCs, for all three revisions, in
 `build/handoff/`), `make handoff-compare` (revision A1's views against A's),
-`make signoff` (every stage and both ECOs, then the whole sign-off run and
-the own checks for revisions A, B and A1; about 3 hours 45 minutes on 8 threads from an empty `build/`, counting both steps of release-1.1), `make own-checks`,
+`make signoff` (every stage and both ECOs, with the 1 GHz grade's flow beside them, then the whole
+sign-off run and the own checks for revisions A, B, A1 and the grade; release-1.1, without the grade,
+took about 3 hours 45 minutes on 8 threads from an empty `build/`, counting both of its steps), `make own-checks`,
 `make picture` (the routed layout for this README).
+
+The 1 GHz grade (`grade/grade.mk`): `make g1ghz-tree` (its patched copy),
+`make g1ghz` (its whole flow, in `build/g1ghz`), `make g1ghz-global-route`,
+`make g1ghz-baseline` (revision A's netlist at 1.000 ns through global
+route), `make g1ghz-classes CLASSES_DB=...` (the path-class table of a
+stage), `make g1ghz-function`, `make g1ghz-select-proof`, `make
+g1ghz-mutant-proof`, `make own-checks-1ghz`, `make g1ghz-power` (its power
+beside revision A's, after both sign-off runs), `make handoff-1ghz`, `make
+handoff-compare-1ghz` (its abstract against revision A's) and `make
+pin-table` (the pin table, from revision A's routed database).
 
 Build results go to `build/`, which may be a link to a cache folder. Each
 flow and ECO stage reruns only when the content of its inputs changes.
@@ -185,5 +198,6 @@ The project needs, as installed on the `chip` machine image:
 | `tests/cases/` | bench scenarios and the vectors generated from them |
 | `constraints/` | SDC by mode |
 | `flow/` | synthesis settings and the flow's Tcl and Python |
+| `grade/` | the 1 GHz grade: RTL patch, synthesis settings, scripts laid over the flow's, pin table and its generator, reports |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | table of runs and their records |
