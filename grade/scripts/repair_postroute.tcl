@@ -22,9 +22,13 @@ proc detailed_route {args} {
     set block [ord::get_db_block]
     set cleared {}
     foreach {- pin} $pins {
-      set pin [string map {\\ {}} $pin]
+      # The router prints the database's own names, brackets escaped as they are stored.
       set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
       if {$inst eq "NULL"} {
         error "post-route repair: no instance for pin $pin of DRT-1231"
       }
