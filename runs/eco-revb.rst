@@ -253,3 +253,39 @@ rebuilt revision B from route-6:
 Its final report gives setup +6.7 ps and hold +5.0 ps, and its
 ``6_eco.def`` is byte for byte the DEF of ``release-1.1``'s revision B,
 whose script took the same spare by the order of that session's addresses.
+
+The second rebuild, ``make eco-tree eco-revb ECO_BUILD=build/eco_det2``
+from the same route-6 database and the same commit, in a fresh build folder
+and another session, gave the same log lines as the first, and:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Result
+     - ``revb-det1``
+     - ``revb-det2``
+   * - cells added, removed, resized, moved (``6_eco_changes.txt``)
+     - 81, 2, 118, 14
+     - identical file
+   * - post-route repair, functional mode, before
+     - setup -275.2 ps, hold +5.2 ps
+     - the same
+   * - final report: setup, hold
+     - +6.7 ps, +5.0 ps
+     - the same
+   * - ``6_eco.def``, ``6_eco.v``
+     - md5 482efe77..., 8059105...
+     - byte for byte equal
+   * - ``6_eco.gds``
+     -
+     - XOR against ``revb-det1``'s empty on every layer
+       (``flow/scripts/gds_xor.py --expect-equal``); the files differ only
+       in their header's date
+
+Both DEFs are also byte for byte the DEF of ``release-1.1``'s revision B,
+so that run's sign-off (SIGNOFF PASS, 28 checks) stands for the database
+that the committed script now makes. The README's revision B figures are
+those of this stage. Two sessions were run side by side for part of the
+time and one was stopped twice to free memory and started again from
+nothing; the table is from the two complete runs.

@@ -294,3 +294,39 @@ the run's, line for line; the run was stopped in placement, and attempt 2's
 placement, clock-tree and global-route databases were put back in order of
 their dates (``touch``), so that routing started from the database measured
 above. A rebuild from the committed files redoes every stage.
+
+Detailed routing of attempt 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router cleared the design in eight passes (20,059, 5,129, 4,318, 129, 2,
+1, 1 and 0 violations; revision A's route-6 took six). On the extracted
+wires (flow's extraction) the routed database gives setup -16.9 ps at one
+endpoint, the address of history bank 0 from ``g_slot[0].u_slot/rd_word_hi[8]``
+(the slots-to-history class of the baseline), hold +2.3 ps, and two pins over
+the slew limit in the buffer unit (``u_buffer/_1300_/C`` 348.4 ps and
+``_1299_/Y`` 340.7 ps, against 320 ps).
+
+The post-route repair (functional mode) then met them on the extracted
+wires: four threshold-voltage swaps to SLVT on that path (setup to +6.4 ps),
+``u_buffer/_1299_`` up a size for the slew, and two delay cells for hold
+(+2.3 to +6.3 ps). Its detailed route, run as in revision A on the nets of
+the changed cells only, failed twice:
+
+- The router stopped with DRT-1231, "pin does not have access point", on
+  the scan-enable pins of two flops that the repair had not touched
+  (``u_tag_pipe.cmp_window[13]`` and ``g_slot[1].u_slot/word_hi[43]``), 25 to
+  30 um from the nearest changed cell. The grade's repair script then removed those
+  two nets' wires (``net1154``, ``net7567``) and ran the router again. The
+  first version of that step looked the instances up with the escapes
+  removed and stopped; the router prints the names as the database stores
+  them, brackets escaped.
+- The second round ran through but left 124 violations that 60 passes did
+  not clear: shorts of ``rd_word_hi[8]`` against a VSS strap on M6 and of
+  ``u_history/_00584_`` against its neighbours on M2 to M4, around history
+  bank 0, on the nets of cells that had only changed their threshold
+  voltage. The stage was stopped before the scan-shift repair.
+
+The grade's repair script now removes every signal and clock wire before
+its detailed route and routes the whole design again on the global routes,
+as a route stage does; that costs one detailed route each time the repair
+changes anything.

@@ -19,3 +19,5 @@ eco-a1,2026-12-25,aab98d0,metal-only ECO on route-6 with every other net held (G
 release-1.1,2026-12-25,73898dc,sign-off of revisions A (route-6 rebuilt) / B / A1 from a clean clone (SIGNOFF PASS each),6,39424,5230,49.7,13.5,0.0,5.1,0,0,eco-a1.rst
 g1ghz-base,2026-12-25,b7dc9b9,global route of revision A's netlist at 1.000 ns (grade baseline),6,39394,5231,49.7,9.0,0.0,-12.3,0,,g1ghz.rst
 g1ghz-1,2026-12-25,b7dc9b9,grade attempt 1 through clock trees (stopped),6,39278,5199,49.6,-158.1,-1900.8,8.3,,,g1ghz.rst
+revb-det1,2026-12-25,271d2cf,revision B rebuilt from route-6 with the tie-break fix (GDS; DEF equal to release-1.1's),6,39503,5240,49.7,6.7,0.0,5.0,0,0,eco-revb.rst
+revb-det2,2026-12-25,271d2cf,revision B rebuilt again from route-6 (GDS; DEF and netlist equal to revb-det1's; empty XOR),6,39503,5240,49.7,6.7,0.0,5.0,0,0,eco-revb.rst
