@@ -591,6 +591,9 @@ with core_clk at 1.000 ns and cfg_clk at 2.000 ns, divided by two and in phase
 as before. Scan shift stays at 10 ns. Revisions B and A1 are changes of
 revision A and do not apply to the grade.
 
+The grade is not signed off yet: its sign-off fails on one clock-pin slew
+(``signoff/pending``), and its views are those of run ``g1ghz-2``.
+
 ``make handoff-compare-1ghz`` checks the grade's abstract against revision
 A's: size, class, every pin's direction, use, layer and rectangles, and the
 layers that the obstructions cover must be equal (``grade/lef_compare.py``);
@@ -600,7 +603,9 @@ the obstruction shapes follow the grade's own wiring. What differs:
   own trees and wires, and its port budgets are those of the faster clock;
 - the power and leakage, reported beside revision A's from the same
   workload (``make g1ghz-power`` after both sign-off runs), with the
-  SRAM estimates scaled by 10/9;
+  SRAM estimates scaled by 10/9: 198.8 mW against 179.2 mW at TT, of which
+  standard-cell leakage 0.029 mW against 0.028 mW (run ``g1ghz-2`` against
+  release-1.1);
 - the netlists, parasitics and layout.
 
 Views

@@ -90,11 +90,12 @@ g1ghz-select-proof: $(G1_TREE)/design.json
 	cd $(G1_TREE) && sby -f -d $(abspath $(G1_BUILD))/select_proof tb/formal/select_proof.sby
 
 # Our own checks on the grade: scan shift through every chain, four-state run, utilization, SLVT
-# share and clock-path slew, with the grade's constraints
+# share and clock-path slew, with the grade's constraints. The sweep copies are located by their
+# names as the database stores them, brackets escaped.
 .PHONY: own-checks-1ghz
 own-checks-1ghz:
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(G1_BUILD)/6_final.v CHECK_ODB=$(G1_BUILD)/6_final.odb \
-	  CHECK_CONFIG=grade/config.mk CHECK_BUILD=build/checks_1ghz CHECK_LOCATE="$(foreach b,0 1 2 3 4 5 6 7,u_hash/g_bank[$(b)].sweep_copy)"
+	  CHECK_CONFIG=grade/config.mk CHECK_BUILD=build/checks_1ghz CHECK_LOCATE="$(foreach b,0 1 2 3 4 5 6 7,u_hash/g_bank\[$(b)\].sweep_copy)"
 
 # Power of the grade beside revision A's, from each sign-off run's power report on the same workload
 .PHONY: g1ghz-power

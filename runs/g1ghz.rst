@@ -330,3 +330,122 @@ The grade's repair script now removes every signal and clock wire before
 its detailed route and routes the whole design again on the global routes,
 as a route stage does; that costs one detailed route each time the repair
 changes anything.
+
+With the whole reroute, the functional repair's router cleared the design in
+eight passes (20,295, 4,995, 4,326, 202, 9, 2, 2, 0), the scan-shift repair
+changed nothing (0 cells, 0 nets), and the fill and final stage ran as in
+revision A (``make g1ghz``). The flow's final report: setup +8.1 ps, hold
++9.0 ps, 40,240 cells, 50.0% utilization, 192 SLVT cells.
+
+Sign-off of attempt 2 (``signoff run signoff/dce_1ghz.toml --record``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SIGNOFF FAIL with 28 checks passed and one failed, ``clocks``:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 83.782 ps (at most 60), u_output.m_axis_tdata[15]$_DFFE_PP_/CLK; 1 of 3989 pins over
+         fail slew/shift/TT: 83.782 ps (at most 60), u_output.m_axis_tdata[15]$_DFFE_PP_/CLK; 1 of 3989 pins over
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF FAIL dce_1ghz (not signed off): 28 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - dce_1ghz (``g1ghz-2``)
+     - revision A (release-1.1)
+   * - period
+     - 1.000 ns
+     - 1.111 ns
+   * - setup, func SS
+     - +8.1 ps
+     - +13.5 ps
+   * - hold, FF, func and shift
+     - +9.0 ps and +9.0 ps
+     - +5.1 ps
+   * - ports, pins, pin order, outline (frozen against revision A's routed
+       database)
+     - kept, 4 of 4
+     - (the start)
+   * - die, utilization
+     - 35,001 um2, 50.0%
+     - 35,001 um2, 49.7%
+   * - placed cells, SLVT (own check)
+     - 40,240, 192 (0.48%)
+     - 39,424, 145 (0.37%)
+   * - static drop (limit 3%)
+     - 2.76%
+     - 2.49%
+   * - wire length
+     - 464,871 um
+     - 446,191 um
+   * - clock latency, skew (sign-off figures)
+     - 277 ps, 59 ps
+     -
+   * - bench
+     - 1,036 and 18 cycles
+     - 1,036 and 18 cycles
+
+The clock-pin slew that fails is that of an output-port flop of the output
+stage hung directly on a branch net of the register tree,
+``clknet_5_20__leaf_core_clk_regs``, whose BUFx8 drives twelve leaf buffers
+over 60 um and the flop 66 um away at the far end. Revision A has one such
+flop too (``u_output.m_axis_tdata[6]`` on ``clknet_5_21_0_core_clk_regs``,
+68 um) and passes; here the net's wires came from the post-route repair's
+whole reroute. Timed in the flow's sessions, a faster or stronger driver
+does not reach the limit: 89.7 ps at SS now, 85.7 ps with BUFx8 in SLVT, 79.8
+ps with BUFx12f in SLVT (74.9 ps now at FF). The fix is to take such a flop
+onto the nearest leaf before routing; it was not made in this session.
+Every other check of the grade passes.
+
+Own checks on the grade (``make own-checks-1ghz``): 3 of 3 pass. Scan shift
+runs through all 16 chains, with each of the eight sweep copies in a chain
+(``g_bank[0]`` is flop 220 of 255 in chain 0, ``g_bank[7]`` flop 112 of 255 in
+chain 3); the four-state run passes; utilization 50.0% and SLVT 0.48% pass;
+the grade's constraints set no clock-path transition, so the clock slew item
+is N/A there. The first run of the own checks failed, because the sweep
+copies were named for the scan check with plain brackets, and the chains
+list names as the database stores them, brackets escaped; the target now
+names them so.
+
+Power, from the sign-off runs' power reports on the same workload
+(``make g1ghz-power``, revision A from release-1.1's run):
+
+.. code-block:: text
+
+   mW                                             A      dce_1ghz
+   standard cells, internal                   7.443         8.217
+   standard cells, switching                  5.474         6.151
+   standard cells, leakage                    0.028         0.029
+   standard cells, total                     12.945        14.397
+   macro views, internal                     96.944       107.706
+   macro views, switching                     0.169         0.200
+   macro views, leakage                       3.094         3.094
+   macro views, total                       100.207       111.000
+   macro estimates (limits)                  66.000        73.400
+   sign-off total                           179.152       198.796
+
+Sign-off reads power at TT, where the standard cells' leakage is small;
+leakage at SS is about seven times that at TT on this kit (not measured
+here).
+
+Hand-off (``make handoff-1ghz``, ``make handoff-compare-1ghz``): every view
+was written, and the grade's abstract equals revision A's in size, class,
+all 302 pins (direction, use, layer, rectangles), pin layers and
+obstruction layers (``grade/lef_compare.py``, 0 of 6 items differ; it was
+seen to fail on a copy of revision A's LEF with ``cfg_clk`` moved by 2 um).
+The pin tables (``dce_pins.csv``, ``dce_pins.rst``) are equal files. Every
+Liberty view differs, as it must: up to 338 ps at SS.
+
+Review G1 to G4 outcomes on this run: G1, the frozen ports, pins, pin order
+and outline pass against revision A's routed database and the LEF
+comparison is clean; G2, ``dce_select`` is unchanged and its proof passes on
+the grade's copy; G3, the eight sweep copies are in the synthesized netlist
+and in the scan chains; G4, hold at FF is +9.0 ps in both modes.

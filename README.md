@@ -9,7 +9,13 @@ after its last input beat, compressed or raw. It is built in ASAP7 at
 
 ![Routed dce, run route-6, signal wires shown and supply grid hidden: hash and history banks along the north and south edges at the west, literal tables next, the four slot memories in the east band](doc/images/dce_layout.png)
 
-**Release 1.1: the commit that adds this line (after 73898dc), all three revisions signed off.**
+**Status at the commit that adds this line: release 1.1 stands; release 1.2 (with the 1 GHz grade) is
+not declared.** Revisions A, B and A1 are signed off as released in 1.1. The 1 GHz grade
+`dce_1ghz` is built to GDS (run `g1ghz-2`, commit 335309a) and its sign-off ends in SIGNOFF FAIL
+on one item, a clock-pin slew (below); it is not signed off. Release 1.2's single `make signoff`
+from an empty `build/` in a fresh clone has not been run.
+
+**Release 1.1: declared at 8c46e65 (after 73898dc), all three revisions signed off.**
 `make signoff SIGNOFF_FLAGS=--record` ran in a clean clone (run
 `release-1.1`). The clone was made at 1267b06 and built revision A there
 from an empty `build/`. It was fast-forwarded to aab98d0, where `make
@@ -72,10 +78,14 @@ Closed:
 * revision A rebuilds exactly: the release run's stream has an empty XOR against route-6's on every layer (`runs/eco-a1.rst`)
 * whole sign-off of all three revisions by `make signoff` in one clean clone (in two steps, described above): SIGNOFF PASS on each, own checks pass on each
 * hand-off views of all three revisions (`make handoff`: GDS, netlists, LEF, Liberty and SPEF at SS, TT and FF, standalone SDCs; built, not committed) and integration notes (`doc/integration.rst`)
+* revision B repeats: the tie between two equidistant spares is broken by name, and two rebuilds give the same DEF, netlist and figures (`runs/eco-revb.rst`)
+* 1 GHz grade: specification and review G1 to G4, constraints, RTL patch with its bench, coverage, mutants and select proof, baseline and path classes, two attempts, routed database with setup and hold met, own checks, power beside revision A's, hand-off views with the LEF comparison (`runs/g1ghz.rst`); CI runs its select proof and its lock, design and bench groups
 
 Open:
 
-* nothing in `signoff/pending`
+* `signoff/pending`: the 1 GHz grade's clocks check (one clock-pin slew, 83.8 ps at TT against 60 ps), so the grade is not signed off
+* release 1.2: one `make signoff SIGNOFF_FLAGS=--record` from an empty `build/` in a fresh clone, for all four levels, has not been run; `make signoff` now runs the grade's flow beside revision A's
+* the working tree's `build/eco` still holds `eco-1`'s database; `make eco-revb` there rebuilds it with the fixed script (the release run does so from empty)
 
 Noticed and left alone: the reset net `net3920`, which revision A1 reroutes
 across the die with every other wire held, reaches 314 ps of the 0.32 ns
@@ -84,7 +94,11 @@ touched nets on M2 to M4 alone would have kept four more masks but was not
 tried; revision B's post-route repair routes a handful of nets with
 whole-design passes of the detailed router (about 7 minutes each); 6 of
 about 15,170 rtl compare points (slot age matrix bits) rest on 20,000 random
-cycles, not a proof. Found by reading release 1.0's Makefile: its `make
+cycles, not a proof (the grade's sign-off notes the same 6 of 15,190). In the grade, the
+post-route repair's partial reroute stopped on pins without access point and then left shorts, so
+the grade's repair reroutes the whole design (one detailed route, about 45 minutes here); the
+clock-tree stage's report of the grade sets port delays before its repair and reads the DMA input
+class 20 ps better than a fresh reading of the same database. Found by reading release 1.0's Makefile: its `make
 signoff` did not build revision B's vectors, so in a clean checkout revision
 B's bench replayed revision A's (FAR_LITERALS clear only); `make signoff`
 now builds them (`eco-vectors`) first.
@@ -95,15 +109,20 @@ Revision B sends a 4-byte match whose distance is over 256 bytes as four
 literals when CTRL bit 8 (FAR_LITERALS, reset 0) is set; with the bit clear
 it behaves exactly as revision A (specification, *Far literals*). It is
 built from revision A's routed database by a scripted ECO, not by the flow.
-The release run rebuilt it from the committed script: 118 cells resized and
-14 moved where `eco-1` had 136 and 12, and setup +6.7 ps where `eco-1` had
-+8.0 ps. The cause of the difference was not traced.
+Release 1.1's rebuild differed from `eco-1` (118 cells resized and 14 moved
+where `eco-1` had 136 and 12): two spares at the same distance were picked
+in the order of their object addresses, which differs from session to
+session. The script now breaks the tie by name, and two rebuilds from
+route-6 (`revb-det1`, `revb-det2`) give the same DEF, netlist and figures
+and an empty XOR on every layer, and the same DEF as release-1.1's
+revision B (`runs/eco-revb.rst`). The figures below are that stage's, and
+the sign-off is release-1.1's, on the same DEF.
 
 | Figure | Revision B | Run |
 |---|---|---|
-| cells added / moved (goals 150 / 300) | 81 / 14 (2 spares removed, 118 resized) | release-1.1 |
-| setup, func SS | +6.7 ps (-274.7 ps before the post-route repair in `eco-1`) | release-1.1 |
-| hold | +5.0 ps | release-1.1 |
+| cells added / moved (goals 150 / 300) | 81 / 14 (2 spares removed, 118 resized) | `revb-det1`, `revb-det2`, release-1.1 |
+| setup, func SS | +6.7 ps (-275.2 ps before the post-route repair) | `revb-det1`, `revb-det2`, release-1.1 |
+| hold | +5.0 ps | `revb-det1`, `revb-det2`, release-1.1 |
 | die, utilization | 35,001 um2, 49.7%; 39,503 placed cells | release-1.1 |
 | IR drop, power | 2.49%, 179.2 mW | release-1.1 |
 | sign-off (`signoff run signoff/dce_eco.toml`) | SIGNOFF PASS (28 checks) | release-1.1 |
@@ -133,6 +152,43 @@ The bench runs every case of the review on revision A1, and its workload
 gives the same 1,036 and 18 cycles. The hand-off views have the same
 abstract and pin tables as revision A's, and their Liberty numbers are
 within 0.72 ps (`make handoff-compare`).
+
+## Speed grade at 1 GHz (`dce_1ghz`)
+
+Revision A's function, cycle for cycle at every port, at core_clk 1.000 ns and cfg_clk 2.000 ns,
+in revision A's outline with revision A's pins and supply pins (specification, *Speed grade at
+1 GHz*; review G1 to G4). It is built by the whole flow from a patched copy of the tree
+(`grade/g1ghz.patch`: one sweep flag per hash bank) with the flow's scripts and the grade's
+overlays (`grade/`), in `build/g1ghz`, and its pins come from a table generated from revision A's
+routed database. Record: `runs/g1ghz.rst`.
+
+![Routed dce_1ghz, run g1ghz-2, signal wires shown and supply grid hidden: same outline, macros and pins as revision A](doc/images/dce_1ghz_layout.png)
+
+| Target (specification) | Measured, dce_1ghz | Run |
+|---|---|---|
+| core_clk 1.000 ns at SS, 30 ps setup uncertainty | setup +8.1 ps (func SS) | `g1ghz-2` |
+| hold at every corner, in both modes | +9.0 ps (FF, func and shift) | `g1ghz-2` |
+| clock-pin slew at TT at most 60 ps (sign-off's ASAP7 limit) | **83.8 ps on one pin of 3,989 (`u_output.m_axis_tdata[15]`), open** | `g1ghz-2` |
+| max slew 0.32 ns, capacitance | no pin over | `g1ghz-2` |
+| revision A's ports, pins, pin order and outline | kept (signoff frozen against revision A's routed database); LEF equal in size, pins and layers (`make handoff-compare-1ghz`) | `g1ghz-2` |
+| one block per 1,040 cycles, latency at most 20 cycles | 1,036 and 18 cycles, revision A's locked bench | `g1ghz-2` |
+| static drop within 3% (SRAM estimates scaled by 10/9) | 2.76% (198.8 mW; revision A 179.2 mW) | `g1ghz-2` |
+| SLVT at most 25% | 192 of 40,240 cells (0.48%) | own checks of `g1ghz-2` |
+| die at most 35,200 um2 | 35,001 um2, 50.0% utilization | `g1ghz-2` |
+| DRC, LVS, routing, equiv, rtl, gatesim, crossings | pass | `g1ghz-2` |
+| coverage, mutants | 100% lines, 99.65% branches; 29 of 30 and 20 of 20, the survivor proved equivalent (`make g1ghz-mutant-proof`) | `g1ghz-2` |
+| sign-off (`signoff run signoff/dce_1ghz.toml`) | **SIGNOFF FAIL: 28 checks pass, clocks fails (the slew above)** | `g1ghz-2` |
+
+Power beside revision A's, from the same workload at each grade's period (sign-off at TT, `make
+g1ghz-power`): standard cells 14.40 mW (A 12.95), of which leakage 0.029 mW (A 0.028); macros'
+views 111.0 mW (A 100.2) plus the estimates 73.4 mW (A 66.0); total 198.8 mW (A 179.2).
+
+Setup met at 1.000 ns in the second of two attempts. The baseline (revision A's netlist at 1.000 ns
+through global route) gave setup +9.0 ps and a hold miss of -12.3 ps on history bank 0's address;
+the first attempt let every hold repair pass setup and was stopped at -158 ps after the clock trees;
+the second lets only the post-route repair do so (review G4). The failing clock pin belongs to an
+output flop hung on a branch net of the register tree, 66 um from its driver, and a stronger or
+faster driver does not bring it under 60 ps; the fix (the flop onto a leaf before routing) is open.
 
 ## Use
 
