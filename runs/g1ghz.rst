@@ -449,3 +449,60 @@ and outline pass against revision A's routed database and the LEF
 comparison is clean; G2, ``dce_select`` is unchanged and its proof passes on
 the grade's copy; G3, the eight sweep copies are in the synthesized netlist
 and in the scan chains; G4, hold at FF is +9.0 ps in both modes.
+
+Clock-pin slew: flops on branch nets moved to leaves
+----------------------------------------------------
+
+Cause. The tree builder (``clock_tree_synthesis -sink_clustering_enable``)
+leaves a few flops on its branch nets, driven by a buffer that also drives
+leaf buffers. Read from the clock-tree stage's log of the grade's placed
+database (rebuilt from an empty folder in ``build/g1ghz`` with the scripts
+of 5748237; whether it equals ``g1ghz-2``'s was not compared): 16 flops sit on
+such nets more than 20 um from the branch's driver, among them
+``u_output.m_axis_tdata[15]`` at 66.0 um on ``clknet_5_20__leaf_core_clk_regs``,
+the one pin that failed sign-off. The others are compare-slot registers on
+the level-4 branches of the slots' gated trees (22 to 53 um) and one
+``u_tag_pipe`` register (29.4 um).
+
+Fix (``grade/scripts/load.tcl``, 78ca5f9). The grade's clock-tree stage
+calls the tree builder through a wrapper that, once the tree is built,
+moves each flop on a branch net more than 20 um from that net's driver to
+the nearest leaf net of the same root whose buffer is within 20 um of the
+flop, and leaves it where it is otherwise. The choice depends only on
+places and names. Revision A's scripts are unchanged.
+
+On the grade's placed database (scratch run at four threads in
+``build/g1fix``, the clock-tree stage only, against the same stage without the
+wrapper in ``build/g1ghz``), 6 of the 16 flops moved: the output flop from
+66.0 um to 4.1 um (``clknet_leaf_282_core_clk_regs``), four slot-3 word
+registers from about 22 um to about 5 um, and ``u_tag_pipe.cmp_window[41]``
+from 29.4 um to 6.8 um. The other ten, slot registers on gated branches,
+have no leaf of their tree within 20 um and stay (25 to 53 um). The stage's
+figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - clock-tree stage, estimated wires
+     - without the wrapper
+     - with the wrapper
+   * - setup WNS / TNS (SS)
+     - -1.8 / -2.4 ps
+     - -1.8 / -2.4 ps
+   * - hold WNS (FF)
+     - +8.3 ps
+     - +8.3 ps
+   * - cells added by the stage, hold buffers
+     - 3,178, 626
+     - 3,172, 621
+   * - slow-corner setup skew (report_clock_skew)
+     - 202.2 ps
+     - 202.2 ps
+
+The same scratch run's global route (``build/g1fix``, four threads, the
+flow's global-route stage with its repair) had no overflow (20.0% of the
+resources used) and gave setup +11.1 ps and hold +10.3 ps, against +9.9 ps
+and +9.4 ps in ``g1ghz-2``'s global route. The scratch folder is not part of
+the flow; the release run builds the grade with the wrapper from an empty
+folder.
