@@ -11,9 +11,11 @@ after its last input beat, compressed or raw. It is built in ASAP7 at
 
 **Status at the commit that adds this line: release 1.1 stands; release 1.2 (with the 1 GHz grade) is
 not declared.** Revisions A, B and A1 are signed off as released in 1.1. The 1 GHz grade
-`dce_1ghz` is built to GDS (run `g1ghz-2`, commit 335309a) and its sign-off ends in SIGNOFF FAIL
-on one item, a clock-pin slew (below); it is not signed off. Release 1.2's single `make signoff`
-from an empty `build/` in a fresh clone has not been run.
+`dce_1ghz` was built to GDS (run `g1ghz-2`, commit 335309a), and its sign-off ended in SIGNOFF FAIL
+on one item, a clock-pin slew (below); it is not signed off. The fix for that slew (a flop left on
+a branch net of the clock tree moves to a leaf, 78ca5f9) is committed, and release 1.2's single `make
+signoff SIGNOFF_FLAGS=--record` from an empty `build/` in a fresh clone at 78ca5f9 was started; its
+result is not in this commit.
 
 **Release 1.1: declared at 8c46e65 (after 73898dc), all three revisions signed off.**
 `make signoff SIGNOFF_FLAGS=--record` ran in a clean clone (run
@@ -83,9 +85,8 @@ Closed:
 
 Open:
 
-* `signoff/pending`: the 1 GHz grade's clocks check (one clock-pin slew, 83.8 ps at TT against 60 ps), so the grade is not signed off
-* release 1.2: one `make signoff SIGNOFF_FLAGS=--record` from an empty `build/` in a fresh clone, for all four levels, has not been run; `make signoff` now runs the grade's flow beside revision A's
-* the working tree's `build/eco` still holds `eco-1`'s database; `make eco-revb` there rebuilds it with the fixed script (the release run does so from empty)
+* `signoff/pending`: the 1 GHz grade's clocks check (one clock-pin slew in `g1ghz-2`, 83.8 ps at TT against 60 ps), so the grade is not signed off; the fix (78ca5f9) moves that flop onto a leaf in the clock-tree stage, and no sign-off of a database built with it is in this commit
+* release 1.2: one `make signoff SIGNOFF_FLAGS=--record` from an empty `build/` in a fresh clone, for all four levels, started at 78ca5f9, result not in; `make signoff` runs the grade's flow beside revision A's
 
 Noticed and left alone: the reset net `net3920`, which revision A1 reroutes
 across the die with every other wire held, reaches 314 ps of the 0.32 ns
@@ -188,7 +189,10 @@ through global route) gave setup +9.0 ps and a hold miss of -12.3 ps on history 
 the first attempt let every hold repair pass setup and was stopped at -158 ps after the clock trees;
 the second lets only the post-route repair do so (review G4). The failing clock pin belongs to an
 output flop hung on a branch net of the register tree, 66 um from its driver, and a stronger or
-faster driver does not bring it under 60 ps; the fix (the flop onto a leaf before routing) is open.
+faster driver does not bring it under 60 ps. Since 78ca5f9 the grade's clock-tree stage moves each
+flop left on a branch net more than 20 um from its driver onto the nearest leaf of the same root
+within 20 um: 6 of 16 such flops move, that output flop to 4.1 um from its leaf buffer, and global
+route gives setup +11.1 ps and hold +10.3 ps with no overflow (`runs/g1ghz.rst`, *Clock-pin slew*).
 
 ## Use
 
