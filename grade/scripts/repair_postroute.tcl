@@ -25,4 +25,32 @@ proc detailed_route {args} {
   uplevel 1 [list detailed_route_revision_a {*}$args]
 }
 
+# Revision A's script removes the wires of the nets whose cells changed, and routes only when it
+# removed some. In the release-1.2 run's scan-shift repair, hold repair changed no cell but left the
+# scan-out net u_hash/_00472_ without its wire, and the stage stopped on unrouted nets. Replaying the
+# stage's steps one by one showed the wire going during hold repair, which reported no change (a
+# buffer tried and taken back is the likely cause; not traced in the tool). After the incremental global route, each
+# signal or clock net of two pins or more without a wire is listed and counted as removed, so that
+# the router runs.
+rename global_route global_route_revision_a
+proc global_route {args} {
+  uplevel 1 [list global_route_revision_a {*}$args]
+  if {[lsearch -exact $args -end_incremental] < 0} {
+    return
+  }
+  set lost {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend lost [$net getName]
+    }
+  }
+  if {[llength $lost]} {
+    puts "post-route repair: [llength $lost] nets without wires after global route, to be routed: [join [lsort $lost] { }]"
+    incr ::rerouted [llength $lost]
+  }
+}
+
 source [file join [file dirname [info script]] repair_postroute_revision_a.tcl]
