@@ -506,3 +506,48 @@ resources used) and gave setup +11.1 ps and hold +10.3 ps, against +9.9 ps
 and +9.4 ps in ``g1ghz-2``'s global route. The scratch folder is not part of
 the flow; the release run builds the grade with the wrapper from an empty
 folder.
+
+Release 1.2 run at 78ca5f9 (``release-1.2a``)
+----------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` was started from an empty ``build/``
+in a fresh clone at 78ca5f9, with revision A's flow and the grade's flow side
+by side at eight threads each. The grade's stages, from its log and reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage
+     - setup WNS / TNS (SS)
+     - hold WNS (FF)
+   * - clock trees (6 of 16 branch flops moved, as in the scratch run; the
+       stage's summary equals the scratch run's file)
+     - -1.8 / -2.4 ps
+     - +8.3 ps
+   * - global route (no overflow, 20.0% used)
+     - +11.1 / 0 ps
+     - +10.3 ps
+   * - detailed route (0 violations)
+     - -12.0 / -29.2 ps (18 endpoints slot 0 to history, -12.0 ps)
+     - +0.4 ps
+   * - functional post-route repair (3 cells added, whole reroute in six
+       passes: 19,964, 4,848, 4,284, 147, 2, 0 violations)
+     - +6.5 / 0 ps
+     - +2.9 ps
+
+The scan-shift post-route repair then stopped on an unrouted net. It had
+added no cell and removed no wire, so it did not route, and the check after
+it found the scan-out net ``u_hash/_00472_`` (from ``write_older[83]`` to the
+output buffer ``output5531``) without its wire. Replaying the stage's steps one
+by one in a scratch session (``build/g1dbg``) on the same database showed the
+wire present after the setup repair and gone after the hold repair, which
+reported no change. The grade's repair wrapper now counts, after the
+incremental global route, every signal or clock net of two pins or more
+without a wire as removed, lists it, and so makes the router run
+(``grade/scripts/repair_postroute.tcl``, c1a4af7). Revision A's script is
+unchanged; its runs have not met the case.
+
+The release run went on with revisions A, B and A1 and their sign-offs; the
+grade's sign-off in that run had no database. Release 1.2 is not declared
+from it.
