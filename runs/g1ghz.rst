@@ -551,3 +551,75 @@ unchanged; its runs have not met the case.
 The release run went on with revisions A, B and A1 and their sign-offs; the
 grade's sign-off in that run had no database. Release 1.2 is not declared
 from it.
+
+Run ``g1ghz-3``: scan-shift repair again, and sign-off
+------------------------------------------------------
+
+``g1ghz-3`` is release-1.2a's grade database through the functional
+post-route repair, copied into ``build/g1ghz`` of the working checkout, with
+the scan-shift repair run again by the flow's own command line for that
+stage and the scripts of c1a4af7 (``make g1ghz-scripts``), then the final
+stage, GDS and netlist by the flow's rules, with ``make -o`` holding the
+repaired databases as they stand. It is not a ``make`` rebuild from empty:
+the repair stamp covers both modes, so ``make g1ghz`` would run the
+functional repair again. That stage's result should not change with
+c1a4af7, since its whole reroute had already routed every net; this is
+reasoned, not shown by a run.
+
+The scan-shift repair listed the one net without a wire
+(``u_hash/_00472_``), routed the whole design again (six passes: 19,964,
+4,848, 4,284, 147, 2, 0 violations, the same counts as the functional
+repair's reroute) and wrote its database. The final stage's report: setup
++6.5 ps, hold +2.9 ps, 40,276 cells, 50.0% utilization.
+
+Sign-off (``signoff run signoff/dce_1ghz.toml -j 10 --record``): **SIGNOFF
+PASS dce_1ghz, 29 checks passed** (not applicable: antenna, rebuilt,
+levels, faults, record). A first sign-off run on the same database failed
+only one item, that ``signoff/pending`` still held the clock-pin slew row
+while nothing failed under it; the row was taken out and the run made again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - ``g1ghz-3``
+     - ``g1ghz-2``
+   * - setup, func SS
+     - +6.5 ps
+     - +8.1 ps
+   * - hold, FF
+     - +2.9 ps
+     - +9.0 ps
+   * - worst clock-pin slew at TT (limit 60 ps)
+     - 47.6 ps
+     - 83.8 ps
+   * - clock latency, skew
+     - 277 ps, 55 ps
+     - 277 ps, 59 ps
+   * - frozen ports, pins, pin order, outline
+     - kept, 4 of 4
+     - kept, 4 of 4
+   * - static drop (limit 3%)
+     - 2.76% (VDD), 2.59% (VSS)
+     - 2.76%
+   * - power
+     - 198.8 mW
+     - 198.8 mW
+   * - wire length
+     - 464,873 um
+     - 464,871 um
+   * - bench
+     - 1,036 and 18 cycles
+     - 1,036 and 18 cycles
+
+Own checks (``make own-checks-1ghz``): 3 of 3 pass. Scan shift runs through
+all 16 chains with each of the eight sweep copies in a chain (``g_bank[0]``
+flop 220 of 255 in chain 0, ``g_bank[7]`` flop 112 of 255 in chain 3); the
+four-state run passes; utilization 50.0% and SLVT 203 of 40,276 cells
+(0.50%) pass; the clock-slew item is N/A, as before.
+
+Not run on ``g1ghz-3`` in this session: the hand-off views
+(``make handoff-1ghz``) and the power table beside revision A's
+(``make g1ghz-power``), whose figures above are ``g1ghz-2``'s; sign-off's
+total is 198.8 mW on both.

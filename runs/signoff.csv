@@ -15,18 +15,18 @@ dce,timed_endpoints,21204
 dce,wire_length_um,446191
 dce_1ghz,bench_block_cycles,1036
 dce_1ghz,bench_latency_cycles,18
-dce_1ghz,cell_area_um2,5312.63
+dce_1ghz,cell_area_um2,5316.25
 dce_1ghz,core_area_um2,33312.4
 dce_1ghz,die_area_um2,35001.3
 dce_1ghz,excepted_endpoints,0
 dce_1ghz,exceptions,2
-dce_1ghz,hold_slack_ns,0.009028
+dce_1ghz,hold_slack_ns,0.002894
 dce_1ghz,period_ns,1
-dce_1ghz,power_mw,198.796
-dce_1ghz,setup_slack_ns,0.008085
+dce_1ghz,power_mw,198.789
+dce_1ghz,setup_slack_ns,0.006475
 dce_1ghz,synth_cells,36935
 dce_1ghz,timed_endpoints,21236
-dce_1ghz,wire_length_um,464871
+dce_1ghz,wire_length_um,464873
 dce_a1,bench_block_cycles,1036
 dce_a1,bench_latency_cycles,18
 dce_a1,cell_area_um2,5230.2

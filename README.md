@@ -11,11 +11,14 @@ after its last input beat, compressed or raw. It is built in ASAP7 at
 
 **Status at the commit that adds this line: release 1.1 stands; release 1.2 (with the 1 GHz grade) is
 not declared.** Revisions A, B and A1 are signed off as released in 1.1. The 1 GHz grade
-`dce_1ghz` was built to GDS (run `g1ghz-2`, commit 335309a), and its sign-off ended in SIGNOFF FAIL
-on one item, a clock-pin slew (below); it is not signed off. The fix for that slew (a flop left on
-a branch net of the clock tree moves to a leaf, 78ca5f9) is committed, and release 1.2's single `make
-signoff SIGNOFF_FLAGS=--record` from an empty `build/` in a fresh clone at 78ca5f9 was started; its
-result is not in this commit.
+`dce_1ghz` ends in SIGNOFF PASS (29 checks) on run `g1ghz-3` (scripts of c1a4af7), with its
+[frozen] ports, pins, pin order and outline kept against revision A's routed database. That run is
+not a rebuild from empty: it takes the grade's database from release 1.2's first attempt
+(`release-1.2a`, a fresh clone at 78ca5f9) through the functional post-route repair and runs the
+scan-shift repair, final stage and sign-off again in the working checkout (`runs/g1ghz.rst`).
+`release-1.2a` itself cannot declare release 1.2: its grade stopped in the scan-shift repair on a
+net left without its wire, fixed in c1a4af7. Release 1.2's single `make signoff SIGNOFF_FLAGS=--record`
+from an empty `build/` at a commit with that fix has not been run.
 
 **Release 1.1: declared at 8c46e65 (after 73898dc), all three revisions signed off.**
 `make signoff SIGNOFF_FLAGS=--record` ran in a clean clone (run
@@ -82,11 +85,13 @@ Closed:
 * hand-off views of all three revisions (`make handoff`: GDS, netlists, LEF, Liberty and SPEF at SS, TT and FF, standalone SDCs; built, not committed) and integration notes (`doc/integration.rst`)
 * revision B repeats: the tie between two equidistant spares is broken by name, and two rebuilds give the same DEF, netlist and figures (`runs/eco-revb.rst`)
 * 1 GHz grade: specification and review G1 to G4, constraints, RTL patch with its bench, coverage, mutants and select proof, baseline and path classes, two attempts, routed database with setup and hold met, own checks, power beside revision A's, hand-off views with the LEF comparison (`runs/g1ghz.rst`); CI runs its select proof and its lock, design and bench groups
+* 1 GHz grade signed off: flops left on clock-tree branches move to leaves (78ca5f9), the post-route repair routes nets that a repair left without wires (c1a4af7), and `signoff run signoff/dce_1ghz.toml` ends in SIGNOFF PASS on `g1ghz-3` (clock-pin slew 47.6 ps at TT, setup +6.5 ps, hold +2.9 ps)
 
 Open:
 
-* `signoff/pending`: the 1 GHz grade's clocks check (one clock-pin slew in `g1ghz-2`, 83.8 ps at TT against 60 ps), so the grade is not signed off; the fix (78ca5f9) moves that flop onto a leaf in the clock-tree stage, and no sign-off of a database built with it is in this commit
-* release 1.2: one `make signoff SIGNOFF_FLAGS=--record` from an empty `build/` in a fresh clone, for all four levels, started at 78ca5f9, result not in; `make signoff` runs the grade's flow beside revision A's
+* release 1.2: one `make signoff SIGNOFF_FLAGS=--record` from an empty `build/` in a fresh clone, for all four levels, at a commit with c1a4af7 (about 4 h 30 min here with both flows side by side); `release-1.2a` at 78ca5f9 stopped in the grade's scan-shift repair, and its revision A, B and A1 results were not in when this was written
+* the grade's hand-off views and power table on `g1ghz-3` (`make handoff-1ghz`, `make g1ghz-power`) were not rebuilt; those in `runs/g1ghz.rst` are `g1ghz-2`'s
+* `signoff/pending` has no row
 
 Noticed and left alone: the reset net `net3920`, which revision A1 reroutes
 across the die with every other wire held, reaches 314 ps of the 0.32 ns
@@ -163,36 +168,39 @@ in revision A's outline with revision A's pins and supply pins (specification, *
 overlays (`grade/`), in `build/g1ghz`, and its pins come from a table generated from revision A's
 routed database. Record: `runs/g1ghz.rst`.
 
-![Routed dce_1ghz, run g1ghz-2, signal wires shown and supply grid hidden: same outline, macros and pins as revision A](doc/images/dce_1ghz_layout.png)
+![Routed dce_1ghz, run g1ghz-3, signal wires shown and supply grid hidden: same outline, macros and pins as revision A](doc/images/dce_1ghz_layout.png)
 
 | Target (specification) | Measured, dce_1ghz | Run |
 |---|---|---|
-| core_clk 1.000 ns at SS, 30 ps setup uncertainty | setup +8.1 ps (func SS) | `g1ghz-2` |
-| hold at every corner, in both modes | +9.0 ps (FF, func and shift) | `g1ghz-2` |
-| clock-pin slew at TT at most 60 ps (sign-off's ASAP7 limit) | **83.8 ps on one pin of 3,989 (`u_output.m_axis_tdata[15]`), open** | `g1ghz-2` |
-| max slew 0.32 ns, capacitance | no pin over | `g1ghz-2` |
-| revision A's ports, pins, pin order and outline | kept (signoff frozen against revision A's routed database); LEF equal in size, pins and layers (`make handoff-compare-1ghz`) | `g1ghz-2` |
-| one block per 1,040 cycles, latency at most 20 cycles | 1,036 and 18 cycles, revision A's locked bench | `g1ghz-2` |
-| static drop within 3% (SRAM estimates scaled by 10/9) | 2.76% (198.8 mW; revision A 179.2 mW) | `g1ghz-2` |
-| SLVT at most 25% | 192 of 40,240 cells (0.48%) | own checks of `g1ghz-2` |
-| die at most 35,200 um2 | 35,001 um2, 50.0% utilization | `g1ghz-2` |
-| DRC, LVS, routing, equiv, rtl, gatesim, crossings | pass | `g1ghz-2` |
-| coverage, mutants | 100% lines, 99.65% branches; 29 of 30 and 20 of 20, the survivor proved equivalent (`make g1ghz-mutant-proof`) | `g1ghz-2` |
-| sign-off (`signoff run signoff/dce_1ghz.toml`) | **SIGNOFF FAIL: 28 checks pass, clocks fails (the slew above)** | `g1ghz-2` |
+| core_clk 1.000 ns at SS, 30 ps setup uncertainty | setup +6.5 ps (func SS) | `g1ghz-3` |
+| hold at every corner, in both modes | +2.9 ps (FF) | `g1ghz-3` |
+| clock-pin slew at TT at most 60 ps (sign-off's ASAP7 limit) | 47.6 ps (83.8 ps on one pin in `g1ghz-2`, fixed in 78ca5f9) | `g1ghz-3` |
+| max slew 0.32 ns, capacitance | no pin over | `g1ghz-3` |
+| revision A's ports, pins, pin order and outline | kept (signoff frozen against revision A's routed database) | `g1ghz-3`; LEF equal in size, pins and layers (`make handoff-compare-1ghz`) on `g1ghz-2` |
+| one block per 1,040 cycles, latency at most 20 cycles | 1,036 and 18 cycles, revision A's locked bench | `g1ghz-3` |
+| static drop within 3% (SRAM estimates scaled by 10/9) | 2.76% (198.8 mW; revision A 179.2 mW) | `g1ghz-3` |
+| SLVT at most 25% | 203 of 40,276 cells (0.50%) | own checks of `g1ghz-3` |
+| die at most 35,200 um2 | 35,001 um2, 50.0% utilization | `g1ghz-3` |
+| DRC, LVS, routing, equiv, rtl, gatesim, crossings | pass | `g1ghz-3` |
+| coverage, mutants | 100% lines, 99.65% branches; 29 of 30 and 20 of 20, the survivor proved equivalent (`make g1ghz-mutant-proof`, run in an earlier session on the same patched tree) | `g1ghz-3` |
+| sign-off (`signoff run signoff/dce_1ghz.toml`) | **SIGNOFF PASS (29 checks)**; `g1ghz-2` failed on the clock-pin slew | `g1ghz-3` |
 
 Power beside revision A's, from the same workload at each grade's period (sign-off at TT, `make
-g1ghz-power`): standard cells 14.40 mW (A 12.95), of which leakage 0.029 mW (A 0.028); macros'
+g1ghz-power`, on `g1ghz-2` and release-1.1; `g1ghz-3`'s sign-off total is the same 198.8 mW): standard cells 14.40 mW (A 12.95), of which leakage 0.029 mW (A 0.028); macros'
 views 111.0 mW (A 100.2) plus the estimates 73.4 mW (A 66.0); total 198.8 mW (A 179.2).
 
 Setup met at 1.000 ns in the second of two attempts. The baseline (revision A's netlist at 1.000 ns
 through global route) gave setup +9.0 ps and a hold miss of -12.3 ps on history bank 0's address;
 the first attempt let every hold repair pass setup and was stopped at -158 ps after the clock trees;
-the second lets only the post-route repair do so (review G4). The failing clock pin belongs to an
-output flop hung on a branch net of the register tree, 66 um from its driver, and a stronger or
-faster driver does not bring it under 60 ps. Since 78ca5f9 the grade's clock-tree stage moves each
+the second lets only the post-route repair do so (review G4). In `g1ghz-2` one clock pin failed: an
+output flop hung on a branch net of the register tree, 66 um from its driver, which a stronger or
+faster driver does not bring under 60 ps. Since 78ca5f9 the grade's clock-tree stage moves each
 flop left on a branch net more than 20 um from its driver onto the nearest leaf of the same root
 within 20 um: 6 of 16 such flops move, that output flop to 4.1 um from its leaf buffer, and global
 route gives setup +11.1 ps and hold +10.3 ps with no overflow (`runs/g1ghz.rst`, *Clock-pin slew*).
+In `release-1.2a` the scan-shift repair then stopped on a scan-out net whose wire a hold repair had
+taken without changing a cell; since c1a4af7 such nets are routed again, and `g1ghz-3`, made from
+that run's database with the fix, passes sign-off with a worst clock-pin slew of 47.6 ps.
 
 ## Use
 
