@@ -619,7 +619,17 @@ flop 220 of 255 in chain 0, ``g_bank[7]`` flop 112 of 255 in chain 3); the
 four-state run passes; utilization 50.0% and SLVT 203 of 40,276 cells
 (0.50%) pass; the clock-slew item is N/A, as before.
 
-Not run on ``g1ghz-3`` in this session: the hand-off views
-(``make handoff-1ghz``) and the power table beside revision A's
-(``make g1ghz-power``), whose figures above are ``g1ghz-2``'s; sign-off's
-total is 198.8 mW on both.
+Hand-off on ``g1ghz-3`` (``make handoff-compare-1ghz -j4``, run in the
+working checkout at fba1b39 against the revision A database of that
+checkout's ``build/flow``): every view of both written (14 each); the
+grade's abstract equals revision A's in size, class, all 302 pins
+(direction, use, layer and rectangles), pin layers and obstruction layers
+(``lef_compare: 0 of 6 items differ``); the pin tables are equal files;
+the Liberty views differ in 4,787 of 9,027 numbers at SS (by at most
+332.6 ps), 4,816 at TT (193.8 ps) and 4,837 at FF (113.6 ps). Each Liberty
+view took 32 to 40 s in a session of its own.
+
+Not run on ``g1ghz-3``: the power table beside revision A's (``make
+g1ghz-power``), which reads revision A's sign-off report from the same
+build; the figures above are ``g1ghz-2``'s, and sign-off's total is
+198.8 mW on both.

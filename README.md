@@ -90,7 +90,7 @@ Closed:
 Open:
 
 * release 1.2: one `make signoff SIGNOFF_FLAGS=--record` from an empty `build/` in a fresh clone, for all four levels, at a commit with c1a4af7 (about 4 h 30 min here with both flows side by side); `release-1.2a` at 78ca5f9 stopped in the grade's scan-shift repair, and its revision A, B and A1 results were not in when this was written
-* the grade's hand-off views and power table on `g1ghz-3` (`make handoff-1ghz`, `make g1ghz-power`) were not rebuilt; those in `runs/g1ghz.rst` are `g1ghz-2`'s
+* the grade's power table on `g1ghz-3` (`make g1ghz-power`) was not rebuilt; the one in `runs/g1ghz.rst` is `g1ghz-2`'s (the hand-off views were rebuilt on `g1ghz-3`, LEF equal to revision A's)
 * `signoff/pending` has no row
 
 Noticed and left alone: the reset net `net3920`, which revision A1 reroutes
@@ -176,7 +176,7 @@ routed database. Record: `runs/g1ghz.rst`.
 | hold at every corner, in both modes | +2.9 ps (FF) | `g1ghz-3` |
 | clock-pin slew at TT at most 60 ps (sign-off's ASAP7 limit) | 47.6 ps (83.8 ps on one pin in `g1ghz-2`, fixed in 78ca5f9) | `g1ghz-3` |
 | max slew 0.32 ns, capacitance | no pin over | `g1ghz-3` |
-| revision A's ports, pins, pin order and outline | kept (signoff frozen against revision A's routed database) | `g1ghz-3`; LEF equal in size, pins and layers (`make handoff-compare-1ghz`) on `g1ghz-2` |
+| revision A's ports, pins, pin order and outline | kept (signoff frozen against revision A's routed database) | `g1ghz-3`; LEF equal in size, pins and layers (`make handoff-compare-1ghz`) on `g1ghz-3` |
 | one block per 1,040 cycles, latency at most 20 cycles | 1,036 and 18 cycles, revision A's locked bench | `g1ghz-3` |
 | static drop within 3% (SRAM estimates scaled by 10/9) | 2.76% (198.8 mW; revision A 179.2 mW) | `g1ghz-3` |
 | SLVT at most 25% | 203 of 40,276 cells (0.50%) | own checks of `g1ghz-3` |
