@@ -9,16 +9,19 @@ after its last input beat, compressed or raw. It is built in ASAP7 at
 
 ![Routed dce, run route-6, signal wires shown and supply grid hidden: hash and history banks along the north and south edges at the west, literal tables next, the four slot memories in the east band](doc/images/dce_layout.png)
 
-**Status at the commit that adds this line: release 1.1 stands; release 1.2 (with the 1 GHz grade) is
-not declared.** Revisions A, B and A1 are signed off as released in 1.1. The 1 GHz grade
-`dce_1ghz` ends in SIGNOFF PASS (29 checks) on run `g1ghz-3` (scripts of c1a4af7), with its
-[frozen] ports, pins, pin order and outline kept against revision A's routed database. That run is
-not a rebuild from empty: it takes the grade's database from release 1.2's first attempt
-(`release-1.2a`, a fresh clone at 78ca5f9) through the functional post-route repair and runs the
-scan-shift repair, final stage and sign-off again in the working checkout (`runs/g1ghz.rst`).
-`release-1.2a` itself cannot declare release 1.2: its grade stopped in the scan-shift repair on a
-net left without its wire, fixed in c1a4af7. Release 1.2's single `make signoff SIGNOFF_FLAGS=--record`
-from an empty `build/` at a commit with that fix has not been run.
+**Status at the commit that adds this line: release 1.2 is declared, from run `release-1.2` at
+fba1b39, with all four levels signed off.** One `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone at fba1b39, from an empty `build/`, built revision A's flow and the 1 GHz grade's flow side by
+side, then revisions B and A1 by their ECO scripts, and ended (4 h 23 min) in SIGNOFF PASS for
+revision A (`signoff/dce.toml`, 27 checks passed), revision B (`signoff/dce_eco.toml`, 28),
+revision A1 (`signoff/dce_a1.toml`, 28) and the grade `dce_1ghz` (`signoff/dce_1ghz.toml`, 28; its
+lock check, not applicable in a clone, passes in the working checkout), with the grade's [frozen]
+ports, pins, pin order and outline kept against revision A's routed database of the same run. The
+own checks pass on each (3 of 3). The `runs/signoff.csv` that the run rewrote equals the committed
+file, so its figures are this run's. Revision A's, B's and A1's DEFs equal those of release 1.2's
+first attempt (`release-1.2a`), and the grade's DEF equals `g1ghz-3`'s. The commits after fba1b39
+change only records, the README and docs, no input of a build or of a sign-off. Record:
+`runs/release-1.2.rst`.
 
 **Release 1.1: declared at 8c46e65 (after 73898dc), all three revisions signed off.**
 `make signoff SIGNOFF_FLAGS=--record` ran in a clean clone (run
@@ -46,19 +49,19 @@ revisions B and A1 change it only through `eco/revb.patch` and
 
 | Target (specification) | Measured, revision A | Run |
 |---|---|---|
-| core_clk 1.111 ns at SS with 5% OCV, 30 ps setup uncertainty | setup +13.5 ps (func SS) | `route-6`, release-1.1 |
-| hold at every corner, 8 ps uncertainty | +5.1 ps (FF) | `route-6`, release-1.1 |
-| max slew 0.32 ns, capacitance | no pin over at any corner | `route-6`, release-1.1 |
+| core_clk 1.111 ns at SS with 5% OCV, 30 ps setup uncertainty | setup +13.5 ps (func SS) | `route-6`, release-1.1, release-1.2 |
+| hold at every corner, 8 ps uncertainty | +5.1 ps (FF) | `route-6`, release-1.1, release-1.2 |
+| max slew 0.32 ns, capacitance | no pin over at any corner | `route-6`, release-1.1, release-1.2 |
 | no path from an input port to an output port | none (`make check-port-paths`) | 8ef9eaf, CI |
-| one block per 1,040 cycles at most | 1,036 cycles | bench `workload`, release-1.1 |
-| first output beat at most 20 cycles after the last input beat, the same for every block | 18 cycles, every block | bench, all runs, release-1.1 |
-| die at most 35,200 um2, outline about 2:1, 50% utilization | die 261.36 x 133.92 um (35,001 um2), core 257.04 x 129.60 um, 49.7% | `route-6`, release-1.1 |
-| SLVT at most 25% of cells | 145 of 39,424 cells (0.37%) | `route-6`, own checks of release-1.1 |
-| planned size | estimate about 50,000; corrected plan about 40,000 (`runs/slot-count.rst`); measured 39,424 placed cells, 24 macros | `route-6`, release-1.1 |
-| static IR drop within 3% | 2.49% (179.2 mW workload) | `route-6`, release-1.1 |
-| routing M2 to M7, DRC and LVS | 0 router violations, DRC and LVS pass | `route-6`, release-1.1 |
-| final netlist against the RTL (rtl and equiv checks) | pass | `route-6`, release-1.1 |
-| sign-off (`signoff run signoff/dce.toml`) | SIGNOFF PASS | `route-6`, release-a and release-1.1 |
+| one block per 1,040 cycles at most | 1,036 cycles | bench `workload`, release-1.1, release-1.2 |
+| first output beat at most 20 cycles after the last input beat, the same for every block | 18 cycles, every block | bench, all runs, release-1.1, release-1.2 |
+| die at most 35,200 um2, outline about 2:1, 50% utilization | die 261.36 x 133.92 um (35,001 um2), core 257.04 x 129.60 um, 49.7% | `route-6`, release-1.1, release-1.2 |
+| SLVT at most 25% of cells | 145 of 39,424 cells (0.37%) | `route-6`, own checks of release-1.1 and release-1.2 |
+| planned size | estimate about 50,000; corrected plan about 40,000 (`runs/slot-count.rst`); measured 39,424 placed cells, 24 macros | `route-6`, release-1.1, release-1.2 |
+| static IR drop within 3% | 2.49% (179.2 mW workload) | `route-6`, release-1.1, release-1.2 |
+| routing M2 to M7, DRC and LVS | 0 router violations, DRC and LVS pass | `route-6`, release-1.1, release-1.2 |
+| final netlist against the RTL (rtl and equiv checks) | pass | `route-6`, release-1.1, release-1.2 |
+| sign-off (`signoff run signoff/dce.toml`) | SIGNOFF PASS | `route-6`, release-a, release-1.1 and release-1.2 |
 
 Coverage is 100% of lines and 99.65% of branches (CI runs the coverage
 check, whose bar is 90% of each); mutants 29 of 30 and 20 of 20 (control)
@@ -86,11 +89,10 @@ Closed:
 * revision B repeats: the tie between two equidistant spares is broken by name, and two rebuilds give the same DEF, netlist and figures (`runs/eco-revb.rst`)
 * 1 GHz grade: specification and review G1 to G4, constraints, RTL patch with its bench, coverage, mutants and select proof, baseline and path classes, two attempts, routed database with setup and hold met, own checks, power beside revision A's, hand-off views with the LEF comparison (`runs/g1ghz.rst`); CI runs its select proof and its lock, design and bench groups
 * 1 GHz grade signed off: flops left on clock-tree branches move to leaves (78ca5f9), the post-route repair routes nets that a repair left without wires (c1a4af7), and `signoff run signoff/dce_1ghz.toml` ends in SIGNOFF PASS on `g1ghz-3` (clock-pin slew 47.6 ps at TT, setup +6.5 ps, hold +2.9 ps)
+* release 1.2: one `make signoff SIGNOFF_FLAGS=--record` from an empty `build/` in a fresh clone at fba1b39 (run `release-1.2`, 4 h 23 min): SIGNOFF PASS for revisions A, B and A1 and the 1 GHz grade, own checks 3 of 3 on each; hand-off views of all four levels built in the same clone, the grade's LEF equal to revision A's (`runs/release-1.2.rst`)
 
 Open:
 
-* release 1.2: one `make signoff SIGNOFF_FLAGS=--record` from an empty `build/` in a fresh clone, for all four levels, at a commit with c1a4af7 (about 4 h 30 min here with both flows side by side); `release-1.2a` at 78ca5f9 stopped in the grade's scan-shift repair, and its revision A, B and A1 results were not in when this was written
-* the grade's power table on `g1ghz-3` (`make g1ghz-power`) was not rebuilt; the one in `runs/g1ghz.rst` is `g1ghz-2`'s (the hand-off views were rebuilt on `g1ghz-3`, LEF equal to revision A's)
 * `signoff/pending` has no row
 
 Noticed and left alone: the reset net `net3920`, which revision A1 reroutes
@@ -126,12 +128,12 @@ the sign-off is release-1.1's, on the same DEF.
 
 | Figure | Revision B | Run |
 |---|---|---|
-| cells added / moved (goals 150 / 300) | 81 / 14 (2 spares removed, 118 resized) | `revb-det1`, `revb-det2`, release-1.1 |
-| setup, func SS | +6.7 ps (-275.2 ps before the post-route repair) | `revb-det1`, `revb-det2`, release-1.1 |
-| hold | +5.0 ps | `revb-det1`, `revb-det2`, release-1.1 |
-| die, utilization | 35,001 um2, 49.7%; 39,503 placed cells | release-1.1 |
-| IR drop, power | 2.49%, 179.2 mW | release-1.1 |
-| sign-off (`signoff run signoff/dce_eco.toml`) | SIGNOFF PASS (28 checks) | release-1.1 |
+| cells added / moved (goals 150 / 300) | 81 / 14 (2 spares removed, 118 resized) | `revb-det1`, `revb-det2`, release-1.1, release-1.2 |
+| setup, func SS | +6.7 ps (-275.2 ps before the post-route repair) | `revb-det1`, `revb-det2`, release-1.1, release-1.2 |
+| hold | +5.0 ps | `revb-det1`, `revb-det2`, release-1.1, release-1.2 |
+| die, utilization | 35,001 um2, 49.7%; 39,503 placed cells | release-1.1, release-1.2 |
+| IR drop, power | 2.49%, 179.2 mW | release-1.1, release-1.2 |
+| sign-off (`signoff run signoff/dce_eco.toml`) | SIGNOFF PASS (28 checks) | release-1.1, release-1.2 |
 
 ## Revision A1
 
@@ -144,15 +146,15 @@ it.
 
 | Target | Measured, revision A1 | Run |
 |---|---|---|
-| no cell added, removed, resized or moved; base layers, clock tree, ports, pins, pin order and outline kept | 0 / 0 / 0 / 0; every [frozen] item passes | release-1.1 |
-| only the touched nets routed | 18 nets rerouted, every other net's DEF entry unchanged | `eco-a1`, release-1.1 |
-| core_clk 1.111 ns at SS, hold at every corner | setup +13.5 ps, hold +5.1 ps | release-1.1 |
-| max slew 0.32 ns on every touched net | worst 314 ps (`net3920`), no pin over in signoff | `eco-a1`, release-1.1 |
-| changed masks | M1 to M6 and V1 to V5 (11 layers); every layer from V0 down, and M7 and up, unchanged | `eco-a1`, release-1.1 |
+| no cell added, removed, resized or moved; base layers, clock tree, ports, pins, pin order and outline kept | 0 / 0 / 0 / 0; every [frozen] item passes | release-1.1, release-1.2 |
+| only the touched nets routed | 18 nets rerouted, every other net's DEF entry unchanged | `eco-a1`, release-1.1, release-1.2 |
+| core_clk 1.111 ns at SS, hold at every corner | setup +13.5 ps, hold +5.1 ps | release-1.1, release-1.2 |
+| max slew 0.32 ns on every touched net | worst 314 ps (`net3920`), no pin over in signoff | `eco-a1`, release-1.1, release-1.2 |
+| changed masks | M1 to M6 and V1 to V5 (11 layers); every layer from V0 down, and M7 and up, unchanged | `eco-a1`, release-1.1, release-1.2 |
 | revision A rebuilds exactly | empty XOR on every layer, DEF and netlist identical | release-1.1 against `route-6` |
-| scan | `spare_flop_core0` is flop 168 of 255 in chain 9; scan shift passes | release-1.1 |
-| IR drop, power | 2.49%, 179.2 mW | release-1.1 |
-| sign-off (`signoff run signoff/dce_a1.toml`) | SIGNOFF PASS (28 checks) | release-1.1 |
+| scan | `spare_flop_core0` is flop 168 of 255 in chain 9; scan shift passes | release-1.1, release-1.2 |
+| IR drop, power | 2.49%, 179.2 mW | release-1.1, release-1.2 |
+| sign-off (`signoff run signoff/dce_a1.toml`) | SIGNOFF PASS (28 checks) | release-1.1, release-1.2 |
 
 The bench runs every case of the review on revision A1, and its workload
 gives the same 1,036 and 18 cycles. The hand-off views have the same
@@ -172,22 +174,23 @@ routed database. Record: `runs/g1ghz.rst`.
 
 | Target (specification) | Measured, dce_1ghz | Run |
 |---|---|---|
-| core_clk 1.000 ns at SS, 30 ps setup uncertainty | setup +6.5 ps (func SS) | `g1ghz-3` |
-| hold at every corner, in both modes | +2.9 ps (FF) | `g1ghz-3` |
-| clock-pin slew at TT at most 60 ps (sign-off's ASAP7 limit) | 47.6 ps (83.8 ps on one pin in `g1ghz-2`, fixed in 78ca5f9) | `g1ghz-3` |
-| max slew 0.32 ns, capacitance | no pin over | `g1ghz-3` |
-| revision A's ports, pins, pin order and outline | kept (signoff frozen against revision A's routed database) | `g1ghz-3`; LEF equal in size, pins and layers (`make handoff-compare-1ghz`) on `g1ghz-3` |
-| one block per 1,040 cycles, latency at most 20 cycles | 1,036 and 18 cycles, revision A's locked bench | `g1ghz-3` |
-| static drop within 3% (SRAM estimates scaled by 10/9) | 2.76% (198.8 mW; revision A 179.2 mW) | `g1ghz-3` |
-| SLVT at most 25% | 203 of 40,276 cells (0.50%) | own checks of `g1ghz-3` |
-| die at most 35,200 um2 | 35,001 um2, 50.0% utilization | `g1ghz-3` |
-| DRC, LVS, routing, equiv, rtl, gatesim, crossings | pass | `g1ghz-3` |
-| coverage, mutants | 100% lines, 99.65% branches; 29 of 30 and 20 of 20, the survivor proved equivalent (`make g1ghz-mutant-proof`, run in an earlier session on the same patched tree) | `g1ghz-3` |
-| sign-off (`signoff run signoff/dce_1ghz.toml`) | **SIGNOFF PASS (29 checks)**; `g1ghz-2` failed on the clock-pin slew | `g1ghz-3` |
+| core_clk 1.000 ns at SS, 30 ps setup uncertainty | setup +6.5 ps (func SS) | `g1ghz-3`, release-1.2 |
+| hold at every corner, in both modes | +2.9 ps (FF) | `g1ghz-3`, release-1.2 |
+| clock-pin slew at TT at most 60 ps (sign-off's ASAP7 limit) | 47.6 ps (83.8 ps on one pin in `g1ghz-2`, fixed in 78ca5f9) | `g1ghz-3`, release-1.2 |
+| max slew 0.32 ns, capacitance | no pin over | `g1ghz-3`, release-1.2 |
+| revision A's ports, pins, pin order and outline | kept (signoff frozen against revision A's routed database) | `g1ghz-3`, release-1.2; LEF equal in size, pins and layers (`make handoff-compare-1ghz`) on `g1ghz-3` and release-1.2 |
+| one block per 1,040 cycles, latency at most 20 cycles | 1,036 and 18 cycles, revision A's locked bench | `g1ghz-3`, release-1.2 |
+| static drop within 3% (SRAM estimates scaled by 10/9) | 2.76% (198.8 mW; revision A 179.2 mW) | `g1ghz-3`, release-1.2 |
+| SLVT at most 25% | 203 of 40,276 cells (0.50%) | own checks of `g1ghz-3` and release-1.2 |
+| die at most 35,200 um2 | 35,001 um2, 50.0% utilization | `g1ghz-3`, release-1.2 |
+| DRC, LVS, routing, equiv, rtl, gatesim, crossings | pass | `g1ghz-3`, release-1.2 |
+| coverage, mutants | 100% lines, 99.65% branches; 29 of 30 and 20 of 20, the survivor proved equivalent (`make g1ghz-mutant-proof`, run in an earlier session on the same patched tree) | `g1ghz-3`, release-1.2 |
+| sign-off (`signoff run signoff/dce_1ghz.toml`) | **SIGNOFF PASS** (29 checks on `g1ghz-3` with the lock; 28 in release-1.2's clone, where the lock is not applicable); `g1ghz-2` failed on the clock-pin slew | `g1ghz-3`, release-1.2 |
 
 Power beside revision A's, from the same workload at each grade's period (sign-off at TT, `make
-g1ghz-power`, on `g1ghz-2` and release-1.1; `g1ghz-3`'s sign-off total is the same 198.8 mW): standard cells 14.40 mW (A 12.95), of which leakage 0.029 mW (A 0.028); macros'
-views 111.0 mW (A 100.2) plus the estimates 73.4 mW (A 66.0); total 198.8 mW (A 179.2).
+g1ghz-power`, run `release-1.2`): standard cells 14.39 mW (A 12.95), of which leakage 0.029 mW (A
+0.028); macros' views 111.0 mW (A 100.2) plus the estimates 73.4 mW (A 66.0); total 198.8 mW (A
+179.2).
 
 Setup met at 1.000 ns in the second of two attempts. The baseline (revision A's netlist at 1.000 ns
 through global route) gave setup +9.0 ps and a hold miss of -12.3 ps on history bank 0's address;
@@ -227,8 +230,8 @@ gds-xor-self-test`, `make handoff` (GDS, netlists, LEF, Liberty and SPEF at
 SS, TT and FF, and standalone SDCs, for all three revisions, in
 `build/handoff/`), `make handoff-compare` (revision A1's views against A's),
 `make signoff` (every stage and both ECOs, with the 1 GHz grade's flow beside them, then the whole
-sign-off run and the own checks for revisions A, B, A1 and the grade; release-1.1, without the grade,
-took about 3 hours 45 minutes on 8 threads from an empty `build/`, counting both of its steps), `make own-checks`,
+sign-off run and the own checks for revisions A, B, A1 and the grade; release-1.2, with the grade,
+took 4 hours 23 minutes from an empty `build/`; release-1.1, without the grade, about 3 hours 45 minutes in two steps), `make own-checks`,
 `make picture` (the routed layout for this README).
 
 The 1 GHz grade (`grade/grade.mk`): `make g1ghz-tree` (its patched copy),
