@@ -7,11 +7,13 @@ HANDOFF_A ?= $(FLOW_BUILD)/6_final
 HANDOFF_B ?= build/eco/6_eco
 HANDOFF_A1 ?= build/eco_a1/6_a1
 HANDOFF_G1 ?= build/g1ghz/6_final
+HANDOFF_C ?= build/compact/6_final
 # functional constraints of each; the 1 GHz grade has its own
 HANDOFF_SDC_A = constraints/dce_func.sdc
 HANDOFF_SDC_B = constraints/dce_func.sdc
 HANDOFF_SDC_A1 = constraints/dce_func.sdc
 HANDOFF_SDC_G1 = constraints/dce_1ghz_func.sdc
+HANDOFF_SDC_C = constraints/dce_func.sdc
 # The sessions are mostly single-threaded timing work, so make -j runs them side by side.
 HANDOFF_THREADS ?= 1
 HANDOFF_CORNERS = SS TT FF
@@ -129,13 +131,13 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(corner))))
 
 # Revision A needs only its own database. Revisions B and A1 come from their ECO scripts and the
-# 1 GHz grade from its own flow; without those databases handoff-b, handoff-a1, handoff-1ghz and
-# handoff fail.
-.PHONY: handoff handoff-a handoff-b handoff-a1 handoff-1ghz
+# 1 GHz grade and the compact derivative from their own flows; without those databases handoff-b,
+# handoff-a1, handoff-1ghz, handoff-compact and handoff fail.
+.PHONY: handoff handoff-a handoff-b handoff-a1 handoff-1ghz handoff-compact
 handoff_targets = $(HANDOFF_WORK)/$(1)/input.sha256 $(HANDOFF_WORK)/$(1)/dce_model.sdc $(HANDOFF_SEQ_LIBS) \
   $(addprefix $(HANDOFF_OUT)/$(1)/,$(HANDOFF_VIEWS))
 
-handoff: handoff-a handoff-b handoff-a1 handoff-1ghz
+handoff: handoff-a handoff-b handoff-a1 handoff-1ghz handoff-compact
 
 handoff-a: $(call handoff_targets,A)
 	$(call handoff_check,A)
@@ -149,8 +151,11 @@ handoff-a1: $(call handoff_targets,A1)
 handoff-1ghz: $(call handoff_targets,G1)
 	$(call handoff_check,G1)
 
+handoff-compact: $(call handoff_targets,C)
+	$(call handoff_check,C)
+
 # Revision A1 against revision A, view by view
-.PHONY: handoff-compare handoff-compare-1ghz
+.PHONY: handoff-compare handoff-compare-1ghz handoff-compare-compact
 handoff-compare: handoff-a handoff-a1
 	$(PYTHON) $(FLOW_SCRIPTS)/views_compare.py $(HANDOFF_OUT)/A $(HANDOFF_OUT)/A1 > $(HANDOFF_WORK)/compare_A_A1.txt
 	cat $(HANDOFF_WORK)/compare_A_A1.txt
@@ -161,3 +166,8 @@ handoff-compare-1ghz: handoff-a handoff-1ghz
 	  > $(HANDOFF_WORK)/compare_A_G1_lef.txt || { cat $(HANDOFF_WORK)/compare_A_G1_lef.txt; exit 1; }
 	$(PYTHON) $(FLOW_SCRIPTS)/views_compare.py $(HANDOFF_OUT)/A $(HANDOFF_OUT)/G1 > $(HANDOFF_WORK)/compare_A_G1.txt
 	cat $(HANDOFF_WORK)/compare_A_G1_lef.txt $(HANDOFF_WORK)/compare_A_G1.txt
+
+# The compact derivative's views against revision A's: its abstract is smaller and its pins respaced
+handoff-compare-compact: handoff-a handoff-compact
+	$(PYTHON) $(FLOW_SCRIPTS)/views_compare.py $(HANDOFF_OUT)/A $(HANDOFF_OUT)/C > $(HANDOFF_WORK)/compare_A_C.txt
+	cat $(HANDOFF_WORK)/compare_A_C.txt

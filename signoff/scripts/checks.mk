@@ -6,10 +6,12 @@ CHECK_ODB ?= build/flow/6_final.odb
 CHECK_CONFIG ?= flow/config.mk
 CHECK_BUILD ?= build/checks
 CHECK_LOCATE ?=
+# utilization band in percent
+CHECK_UTILIZATION ?= 45 55
 CHECK_SCRIPTS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(CHECK_SCRIPTS)/checks.mk CHECK_NETLIST=$(CHECK_NETLIST) \
   CHECK_ODB=$(CHECK_ODB) CHECK_CONFIG=$(CHECK_CONFIG) CHECK_BUILD=$(CHECK_BUILD) \
-  CHECK_LOCATE="$(CHECK_LOCATE)"
+  CHECK_LOCATE="$(CHECK_LOCATE)" CHECK_UTILIZATION="$(CHECK_UTILIZATION)"
 
 .PHONY: scan-shift four-state targets own-checks
 
@@ -22,7 +24,7 @@ four-state:
 
 targets:
 	openroad -no_init -no_splash -threads 4 -exit -python $(CHECK_SCRIPTS)/targets.py --odb $(CHECK_ODB) \
-	  --config $(CHECK_CONFIG) --work $(CHECK_BUILD)/targets
+	  --config $(CHECK_CONFIG) --work $(CHECK_BUILD)/targets --utilization $(CHECK_UTILIZATION)
 
 # Every check runs even after one has failed, and the count is the last line.
 own-checks:

@@ -7,7 +7,8 @@ import re
 import subprocess
 import sys
 
-# "About 50%" is taken as a figure that rounds to 50% at one significant digit.
+# "About 50%" is taken as a figure that rounds to 50% at one significant digit. A level with
+# another target gives its own band.
 UTILIZATION_BAND = (45.0, 55.0)
 SLVT_SHARE_PCT = 25.0
 CORNERS = {"slow": "SS", "fast": "FF"}
@@ -148,7 +149,10 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--shift-sdc", default="constraints/dce_shift.sdc")
     parser.add_argument("--work", default="build/checks/targets")
+    parser.add_argument("--utilization", nargs=2, type=float, default=UTILIZATION_BAND, metavar=("LOW", "HIGH"),
+                        help="utilization band in percent, LOW included")
     args = parser.parse_args()
+    band = tuple(args.utilization)
 
     for path in (args.odb, args.config, args.shift_sdc):
         if not os.path.isfile(path):
@@ -164,9 +168,9 @@ def main():
 
     # utilization
     figure = utilization(block)
-    status = "PASS" if UTILIZATION_BAND[0] <= figure < UTILIZATION_BAND[1] else "FAIL"
+    status = "PASS" if band[0] <= figure < band[1] else "FAIL"
     failures += status == "FAIL"
-    print(f"utilization  {figure:.1f}% of the core (band {UTILIZATION_BAND[0]:g} to {UTILIZATION_BAND[1]:g}%)  {status}")
+    print(f"utilization  {figure:.1f}% of the core (band {band[0]:g} to {band[1]:g}%)  {status}")
 
     # Vt mix
     slvt, cells = slvt_share(block)

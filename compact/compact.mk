@@ -1,0 +1,58 @@
+# Compact derivative dce_compact: revision A's synthesized netlist and constraints in a die of at
+# most 27,000 um2, laid out by the flow in a folder of its own. Its pins keep revision A's edges,
+# layers and order from the committed pin table.
+
+C_BUILD ?= build/compact
+# The flow's routing and repair scripts set eight threads, so the derivative runs at eight throughout.
+C_THREADS = 8
+# die of compact/scripts/floorplan.tcl, and the east pins' span above the slot memories
+C_DIE = 235.44 114.48
+C_EAST_PINS = 89.0 111.0
+
+.PHONY: compact-netlist compact-scripts compact-global-route compact compact-pin-table
+
+# Revision A's netlist, copied whole when any of its files changes, so that the flow never
+# synthesizes in this folder: the copy's synthesis stamp is older than its database.
+compact-netlist: $(FLOW_BUILD)/1_synth.odb
+	@mkdir -p $(C_BUILD)/stamps
+	@if ! cmp -s $(FLOW_BUILD)/stamps/synth $(C_BUILD)/stamps/synth || ! cmp -s $(FLOW_BUILD)/1_synth.v $(C_BUILD)/1_synth.v \
+	    || ! cmp -s $(FLOW_BUILD)/1_synth.odb $(C_BUILD)/1_synth.odb; then \
+	  cp $(FLOW_BUILD)/stamps/synth $(C_BUILD)/stamps/synth; \
+	  cp $(FLOW_BUILD)/1_synth.v $(C_BUILD)/1_synth.v; \
+	  cp $(FLOW_BUILD)/1_synth.odb $(C_BUILD)/1_synth.odb; \
+	  echo "compact: revision A's netlist copied"; \
+	fi
+
+# the flow's scripts with the derivative's files laid over them; pin placement is the grade's
+# script, which reads the derivative's own table
+compact-scripts:
+	$(call grade_scripts,$(C_BUILD),$(wildcard compact/scripts/*) grade/scripts/pin_place.tcl)
+
+C_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(C_BUILD) FLOW_SCRIPTS=$(C_BUILD)/scripts \
+  FLOW_THREADS=$(C_THREADS) FLOW_EXTRA="$(C_BUILD)/scripts/pins.tcl"
+
+compact-global-route: compact-netlist compact-scripts
+	$(C_FLOW) $(C_BUILD)/5_1_grt.odb
+
+compact: compact-netlist compact-scripts
+	$(C_FLOW) $(C_BUILD)/6_final.odb $(C_BUILD)/6_final.gds $(C_BUILD)/6_final.v
+
+# The pin table is generated from revision A's routed database and committed.
+compact-pin-table: $(FLOW_BUILD)/6_final.odb
+	openroad -no_init -no_splash -exit -python compact/pin_table.py $< compact/scripts/pins.tcl $(C_DIE) $(C_EAST_PINS)
+
+# Sign-off groups of the derivative that need only the sources
+.PHONY: compact-ci own-checks-compact compact-power
+compact-ci:
+	$(SIGNOFF) run signoff/dce_compact.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(C_BUILD)/signoff/ci
+
+# Our own checks on the derivative: scan shift through every chain, four-state run, SLVT share and
+# utilization, which the derivative's outline sets at about 65% (60 to 70% passes)
+own-checks-compact:
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(C_BUILD)/6_final.v CHECK_ODB=$(C_BUILD)/6_final.odb \
+	  CHECK_BUILD=build/checks_compact CHECK_UTILIZATION="60 70"
+
+# Power, leakage and drop of the derivative beside revision A's, from each sign-off run on the same workload
+compact-power:
+	$(PYTHON) grade/power_compare.py A=build/signoff/dce:signoff/dce.limits.toml \
+	  dce_compact=build/signoff/dce_compact:signoff/dce_compact.limits.toml
