@@ -172,3 +172,63 @@ revisions: the abstract and the pin tables are equal, and every number of
 the Liberty views is within 0.72 ps (SS), 0.22 ps (TT) and 0.19 ps (FF) of
 revision A's. The new wires couple to their neighbours, which moves a few
 port arcs by those amounts.
+
+History moved from the README: release 1.1
+------------------------------------------
+
+Release 1.1 was declared at 8c46e65 (after 73898dc) with all three
+revisions signed off, from run ``release-1.1``, a ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone. It went in two steps:
+
+#. The clone was made at 1267b06 and built revision A there from an empty
+   ``build/``.
+#. It was fast-forwarded to aab98d0, where ``make signoff`` found revision
+   A's inputs unchanged by content, built revisions B and A1 from the
+   committed ECO scripts, and ended with A and B in SIGNOFF PASS and A1 in
+   SIGNOFF FAIL. ``make`` had not built A1's resynthesized netlist, which
+   the equiv, size and gatesim checks read.
+
+73898dc adds that netlist to ``make eco-a1``, and ``make signoff`` in the
+same clone at 73898dc then built only that netlist and ran the three
+sign-offs and the own checks again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Configuration
+     - Verdict
+     - Own checks
+   * - A
+     - ``signoff/dce.toml``
+     - SIGNOFF PASS, 27 checks passed
+     - 3 of 3
+   * - B
+     - ``signoff/dce_eco.toml``
+     - SIGNOFF PASS, 28 checks passed
+     - 3 of 3
+   * - A1
+     - ``signoff/dce_a1.toml``
+     - SIGNOFF PASS, 28 checks passed
+     - 3 of 3
+
+The lock check is N/A there, since the locked limits are compared beside
+the working checkout only. The README's figures of release 1.1 were taken
+from ``runs/signoff.csv`` of that run unless a row named another. The whole
+``make signoff``, without the 1 GHz grade, took about 3 hours 45 minutes
+over the two steps.
+
+Release 1.0 was declared at 1267b06, with revision A signed off in run
+``release-a`` and revision B in ``release-b``. Revision A's sign-off
+history is ``route-6``, ``release-a``, ``release-1.1`` and ``release-1.2``,
+each SIGNOFF PASS.
+
+Reading release 1.0's Makefile showed that its ``make signoff`` did not
+build revision B's vectors, so in a clean checkout revision B's bench
+replayed revision A's (FAR_LITERALS clear only). ``make signoff`` now
+builds them (``eco-vectors``) first.
+
+Revision A1's rows in the README named ``eco-a1``, ``release-1.1`` and
+``release-1.2`` as their runs. The bench runs every case of the review on
+revision A1, and its workload gives the same 1,036 and 18 cycles as
+revision A.
