@@ -37,6 +37,28 @@ compact-global-route: compact-netlist compact-scripts
 compact: compact-netlist compact-scripts
 	$(C_FLOW) $(C_BUILD)/6_final.odb $(C_BUILD)/6_final.gds $(C_BUILD)/6_final.v
 
+# Path classes of a stage of the derivative, with revision A's constraints:
+#   make compact-classes [C_CLASSES_DB=...] [CLASSES_ESTIMATE=placement] [CLASSES_SLACK_PS=...]
+C_CLASSES_DB ?= $(C_BUILD)/5_1_grt.odb
+.PHONY: compact-classes
+compact-classes:
+	$(MAKE) --no-print-directory g1ghz-classes CLASSES_SDC=constraints/dce_func.sdc CLASSES_DB=$(C_CLASSES_DB)
+
+# Placement density and routing demand by tile and channel, and the static drop from estimated
+# power beside revision A's placed database:
+#   make compact-maps [C_MAPS_DB=...]   make compact-ir-estimate
+C_MAPS_DB ?= $(C_BUILD)/5_1_grt.odb
+.PHONY: compact-maps compact-ir-estimate
+compact-maps:
+	openroad -no_init -no_splash -exit -python compact/maps.py $(C_MAPS_DB)
+
+compact-ir-estimate:
+	for build in $(FLOW_BUILD) $(C_BUILD); do \
+	  echo "$$build/3_place.odb"; \
+	  IR_DB=$$build/3_place.odb FLOW_BUILD=$$build FLOW_SDC=constraints/dce_func.sdc FLOW_SCRIPTS=flow/scripts \
+	    openroad -no_init -no_splash -threads 2 -exit compact/ir_estimate.tcl | grep "Percentage drop" || exit 1; \
+	done
+
 # The pin table is generated from revision A's routed database and committed.
 compact-pin-table: $(FLOW_BUILD)/6_final.odb
 	openroad -no_init -no_splash -exit -python compact/pin_table.py $< compact/scripts/pins.tcl $(C_DIE) $(C_EAST_PINS)

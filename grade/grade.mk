@@ -61,14 +61,16 @@ pin-table: $(FLOW_BUILD)/6_final.odb
 
 # Path classes of a stage's setup endpoints below CLASSES_SLACK_PS:
 #   make g1ghz-classes CLASSES_DB=... [CLASSES_SPEF=... | CLASSES_ESTIMATE=placement] [CLASSES_SLACK_PS=...]
+# CLASSES_SDC names another level's constraints.
 CLASSES_DB ?= $(G1_BUILD)/5_1_grt.odb
+CLASSES_SDC ?= $(G1_SDC)
 CLASSES_SPEF ?=
 CLASSES_SLACK_PS ?= 0
 CLASSES_ESTIMATE ?= global_routing
 CLASSES_OUT ?= $(basename $(CLASSES_DB))_classes
 g1ghz-classes:
 	PATHS_DB=$(CLASSES_DB) PATHS_SPEF=$(CLASSES_SPEF) PATHS_SLACK_MAX=$(CLASSES_SLACK_PS) PATHS_ESTIMATE=$(CLASSES_ESTIMATE) PATHS_OUT=$(CLASSES_OUT).json \
-	  PATHS_SUMMARY=$(CLASSES_OUT).txt FLOW_BUILD=$(dir $(CLASSES_DB)) FLOW_SDC=$(G1_SDC) \
+	  PATHS_SUMMARY=$(CLASSES_OUT).txt FLOW_BUILD=$(dir $(CLASSES_DB)) FLOW_SDC=$(CLASSES_SDC) \
 	  FLOW_SCRIPTS=flow/scripts openroad -no_init -no_splash -threads 4 -exit \
 	  -log $(CLASSES_OUT).log grade/path_classes.tcl
 	$(PYTHON) grade/path_classes.py $(CLASSES_OUT).json $(CLASSES_OUT).txt > $(CLASSES_OUT).rst

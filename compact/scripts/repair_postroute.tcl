@@ -1,10 +1,13 @@
 # Post-route repair of the compact derivative, one mode a session
 #
-# Revision A's repair removes the wires of every net whose cells changed in any way, and the 1 GHz
-# grade's routes the whole design again. Here a cell that only changed its threshold voltage keeps
-# its nets' wires, since the three Vt libraries draw every cell with the same pins and blockages and
-# differ only in their implant layers. Only the nets of added, resized, moved or removed cells, and
-# any net that lost its wire during the repair, are routed again (runs/compact.rst, the repair).
+# The global router's incremental mode, which revision A's repair opens around its steps, takes the
+# detailed wire off every net that a repair step touches, even a net whose cell only changed its
+# threshold voltage or whose trial buffer was taken back, so that dozens of unchanged nets had to be
+# routed again (runs/compact.rst, the repair). Here the repair runs without it: nets that the repair
+# changes get placement estimates, and afterwards only the nets of added, resized, moved, rewired or
+# removed cells lose their wires. A cell that only changed its threshold voltage keeps them, since
+# the three Vt libraries draw every cell with the same pins and blockages. A global route then
+# gives the router its guides.
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 set mode $::env(REPAIR_MODE)
@@ -14,12 +17,21 @@ load_stage $source_db
 set block [ord::get_db_block]
 set_thread_count 8
 
-# A cell's footprint is its master without the Vt suffix, so a Vt swap keeps it.
+# A cell's footprint is its master without the Vt suffix, so a Vt swap keeps it. Its connections
+# count too, since repair swaps the nets of commutative inputs.
 proc cell_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
     regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
-    dict set states [$inst getName] [list $footprint [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set states [$inst getName] [list $footprint [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] $pins]
   }
   return $states
 }
@@ -62,7 +74,9 @@ foreach inst [$block getInsts] {
 }
 
 # Parasitics of the routed wires come from a session of their own, since extraction rewrites the
-# wires and the router then takes every net for unrouted.
+# wires and the router then takes every net for unrouted. The placement estimate goes first, so
+# that it serves only the nets that the repair changes.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(REPAIR_SPEF)
 }
@@ -88,7 +102,6 @@ foreach inst [$block getInsts] {
     lappend spares $inst
   }
 }
-global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 wire_census "after repair_design"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
@@ -107,7 +120,7 @@ slack_summary after
 # changed cells by kind
 set states_after [cell_states]
 set changed_nets {}
-set kinds [dict create added 0 resized 0 moved 0 removed 0 threshold 0]
+set kinds [dict create added 0 resized 0 moved 0 rewired 0 removed 0 threshold 0]
 dict for {name state} $states_after {
   if {![dict exists $states_before $name]} {
     set kind added
@@ -117,8 +130,10 @@ dict for {name state} $states_after {
       continue
     } elseif {[lindex $before 0] ne [lindex $state 0]} {
       set kind resized
-    } elseif {[lrange $before 2 end] ne [lrange $state 2 end]} {
+    } elseif {[lrange $before 2 4] ne [lrange $state 2 4]} {
       set kind moved
+    } elseif {[lindex $before 5] ne [lindex $state 5]} {
+      set kind rewired
     } else {
       dict incr kinds threshold
       continue
@@ -148,7 +163,6 @@ foreach name [dict keys $changed_nets] {
 puts "post-route repair, $mode: cells [join [lmap {kind count} $kinds {list $kind $count}] {, }]"
 puts "post-route repair, $mode: [dict size $changed_nets] nets changed, $rerouted wires removed"
 
-global_route -end_incremental -congestion_report_file $build/reports/5_2_${mode}_congestion.rpt
 global_connect
 
 # A net that lost its wire in the repair without a change of its cells is routed too.
@@ -162,6 +176,7 @@ puts "post-route repair, $mode: [llength $lost] more nets lost their wire in the
 incr rerouted [llength $lost]
 
 if {$rerouted} {
+  global_route -congestion_report_file $build/reports/5_2_${mode}_congestion.rpt
   detailed_route -output_drc $build/reports/5_2_${mode}_drc.rpt -drc_report_iter_step 10 -verbose 1
 }
 if {![design_is_routed]} {
