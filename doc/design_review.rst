@@ -440,3 +440,58 @@ grade, ``runs/g1ghz.rst``.
        history write inputs (attempt 1).
      - hold at FF in both modes on every routed run of the grade, in the
        run record
+
+Compact derivative
+------------------
+
+The review of the compact derivative ``dce_compact`` (specification,
+*Compact derivative*) worked the area, width and channel budgets through the
+flow's floorplan, pin, grid and repair scripts and the run records. Its
+first plan set about 70% utilization (die at most 25,200 um2) and an aspect
+ratio between 1.5:1 and 2:1. The outcomes are in ``runs/compact.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome or fix
+     - Covered by
+   * - C1
+     - At 25,200 um2 of die the core is about 23,600 um2. Less the macros
+       (11,142 um2), about 1,000 um2 of keep-outs and channels of about
+       9 um along the 498 um of facing macro pin edges (about 4,500 um2),
+       about 6,900 um2 is left for 5,400 um2 of logic and taps, 79% full
+       against a placement density of 0.60, before hold cells.
+     - high
+     - The outline is set at about 65% utilization: core 25,460 um2, die
+       26,953 um2 (at most 27,000 um2), which leaves the logic about 56% of
+       the rows outside the channels at placement.
+     - the trial's density map and global-route overflow (``compact-1``,
+       zero overflow, no tile of the middle band over 71%); the die area
+       in the derivative's sign-off (goal ``die_area_um2``) and the
+       utilization in its own checks (60 to 70%)
+   * - C2
+     - The 20 small macros in rows and the four slot memories one high
+       take about 150.5 um of width in any arrangement that keeps a logic
+       band. A 1.5:1 core is about 188 um wide, which leaves about 5 um for
+       each of seven channels and no output band.
+     - medium
+     - The outline is 2.10:1 (die 2.06:1). Channels are sized from the pin
+       counts of the facing edges and the tracks their nets can use (M3,
+       M5 and M7 in the channel, at the router's 75%), with the tracks over
+       the macros as reserve, not from a stock halo.
+     - the channel derivation in the specification; overflow and demand by
+       channel at global route in ``compact-1`` and each later run
+   * - C3
+     - Starting detailed routing with setup up to 5% of the period short
+       (-55.6 ps) ends tens of ps short, since this design lost 23 to 27 ps
+       of setup from global route to the routed database in the grade's
+       runs, and each post-route repair cost a whole-design reroute.
+     - medium
+     - Detailed routing starts only from a repaired global route with no
+       overflow, setup at or above 0 ps and hold met at FF.
+     - the global-route figures that each routed run started from, in its
+       record (``compact-1``: zero overflow, setup +21.2 ps, hold +15.0 ps)

@@ -731,3 +731,154 @@ grade's clocks and constraints:
        write port. The copies are kept, and each reads its own output, so
        synthesis does not merge them. The input stage's ``sweep_we`` output,
        which nothing else read, goes.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative ``dce_compact`` is revision A in a smaller die, for a
+controller that gives each of its four encoders less area. Its function, RTL,
+synthesized netlist, clocks, modes, constraints (``constraints/dce_func.sdc``
+and ``constraints/dce_shift.sdc``), port budgets, corners and limits are
+revision A's, and so is every budget in this document. Only the outline, the
+macro arrangement and the pin places change. Its flow copies revision A's
+synthesized netlist (``make compact-netlist``) and lays it out in a build
+folder of its own with the flow's scripts and the derivative's overlays
+(``compact/``). Revisions A, B, A1 and the grade keep their inputs byte for
+byte.
+
+The outline is set at about 65% utilization of revision A's as-built area of
+16,530 um2, which asks for a core of about 25,400 um2. We take a core of
+231.12 x 110.16 um (25,460 um2, 2.10:1) and a die of 235.44 x 114.48 um
+(26,953 um2) with the 2.16 um ring, under the die goal of 27,000 um2 and 77%
+of revision A's die. The height is a multiple of 2.16 um and the width of
+0.432 um, so both fall on whole rows, sites and M4 and M5 tracks. The area
+splits as follows on the floorplan (``make compact-maps`` on the floorplan
+database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - Area (um2)
+     - Share of core
+   * - macros
+     - 11,142
+     - 43.8%
+   * - keep-outs (2 um around every macro, no rows)
+     - 3,054
+     - 12.0%
+   * - standard-cell rows
+     - 11,264
+     - 44.2%
+   * - of the rows, inside the eight macro channels that carry pins
+     - about 2,780
+     -
+   * - logic and taps at placement (trial, ``compact-1``)
+     - 4,733
+     - 42% of the rows
+
+The rows outside the channels are about 8,480 um2, so the logic stands
+there at about 56% before the trees and hold buffers, against about 34% of
+the free core in revision A.
+
+Width budget
+^^^^^^^^^^^^
+
+The macros fix the width. The 16 small banks stand in north and south rows
+and the four 84 um slot memories one high, as in revision A, so the macros
+take 150.48 um of the core's width (4 x 8.36 um of hash banks, 4 x 8.36 um of
+history banks, 2 x 8.36 um of literal tables and 4 x 16.72 um of slot
+memories). That leaves 80.64 um for seven shared channels, the keep-outs
+between the literal tables and the slot memories, and any band for logic.
+
+Each channel faces two pin edges in each row, and every net of those pins
+leaves the channel at its mouth toward the logic band, so the mouth carries
+all of them. A channel of width w offers vertical tracks on M3 (0.036 um
+pitch), M5 (0.048 um) and M7 (0.064 um). The supply straps take about 6% of
+M5 (a pair of 0.12 um straps every 5.4 um) and 12% of M7 (a pair of
+0.544 um straps every 10.8 um), so the channel has 27.8 + 19.6 + 13.7 =
+61.1 tracks per um, and the global router counts 75% of them (its 0.25
+adjustment), 45.8 nets per um. The tracks over the macros, M5 and M7 above
+16.72 um of macro on each channel, are kept as the reserve and not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 18 20
+
+   * - Channel
+     - Pins per edge
+     - Nets at the mouth
+     - Width needed (um)
+     - Width taken (um)
+   * - hash banks (2)
+     - 210
+     - 420
+     - 9.2
+     - 9.5
+   * - history banks (2)
+     - 208
+     - 416
+     - 9.1
+     - 9.5
+   * - literal tables (1)
+     - 75
+     - 150
+     - 3.3
+     - 5.0
+   * - slot memories (2)
+     - 267
+     - 534
+     - 11.7
+     - 12.0
+
+The literal tables' channel takes 5.0 um rather than 3.3 um, so that its
+two 2 um keep-outs do not close it. The seven channels take 67.0 um, and the
+remaining 13.64 um opens between the literal tables and the slot memories,
+whose blank edges face each other. That gap joins the middle band to the
+strip above the slot memories. There is no output band east of the slot
+memories, because the last of them stands flush with the core's east edge,
+and the packer, the output register and the register file sit in the
+26.16 um strip above them, with the east pins. At 2:1 the same core area
+leaves about 6 um less width, and a narrower outline than 2:1 leaves too little
+for the slot channels.
+
+The logic bands are 42.96 um high between the hash rows, about 54 um between
+the history rows, 26.16 um between the literal tables and 26.16 um above the slot
+memories. The flow's placement density of 0.60, the soft blockages over the
+channels and the absence of cell padding were kept after the trial, whose
+density map showed no tile of the middle band over 71% and the channels at
+2 to 11% (``runs/compact.rst``).
+
+Pins
+^^^^
+
+Every pin stays on revision A's edge and layer and in revision A's order
+along that edge, so the chip's buses keep their order. The pin table
+(``compact/scripts/pins.tcl``) is generated from revision A's routed
+database by ``compact/pin_table.py`` (``make compact-pin-table``) and
+committed. The north and west pins keep their offsets from the middle of
+their edge, scaled by the ratio of the edges (0.901 on the north edge,
+0.855 on the west edge), so the clocks stay in the middle of the north edge
+(core_clk at 126.62 um and cfg_clk at 123.17 um of 235.44 um, against 140.59
+and 136.75 um of 261.36 um in revision A) and the west pins stay between the
+hash rows (40.9 to 64.7 um). The east pins are spread in their order over
+89.0 to 111.0 um, above the slot memories. Each pin then moves to the
+nearest track of its layer, at least two tracks from its neighbour. The
+supply pins are the M7 straps of revision A's grid at its pitch of 10.8 um,
+across the die.
+
+Clocks, hold and power
+^^^^^^^^^^^^^^^^^^^^^^
+
+The trees are built by revision A's script, so cfg_clk's alignment chain and
+the SRAM clock hookup follow the derivative's own insertion delays. Hold is
+met at FF in both modes with delay cells inside the outline, as in
+revision A, and the spare clusters stand around select. Scan is stitched by
+location into the same 16 chains and ports.
+
+The macros' power and the grid are revision A's, so the static drop should
+come out near revision A's 2.49%. The same estimate on both placed databases
+(``make compact-ir-estimate``, estimated cell power and the SRAM estimates,
+every M7 strap a source) gives 2.00% on the derivative against 2.49% on
+revision A, since the shorter straps feed the same current.
