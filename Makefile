@@ -52,17 +52,21 @@ ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Whole sign-off from the committed files: revision A, then revision B and revision A1, every stage
-# and both ECOs, and beside them the 1 GHz grade's own flow, which needs revision A's database only
-# for its sign-off's frozen start. The grade's flow runs in the background at its pinned thread
-# count, with its log in build/g1ghz.log. Then the sign-off command and our own checks on each.
+# and both ECOs, and beside them the 1 GHz grade's flow followed by the compact derivative's, each
+# of which needs revision A's database only for its sign-off's frozen start (the derivative also
+# copies revision A's netlist, built within the first minutes). Two flows at eight threads run at
+# any time, so no more than two detailed routes (about 20 GB each) share the machine's 48 GB. The
+# background lane logs to build/g1ghz.log and build/compact.log. The sign-off command and our own
+# checks run on revisions A, B and A1 while the lane goes on, then on the grade and the derivative.
 # Every step runs, and make fails if any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff:
 	status=0; \
 	mkdir -p build; \
-	{ $(MAKE) --no-print-directory g1ghz > build/g1ghz.log 2>&1; } & grade=$$!; \
+	rm -f build/g1ghz.status build/compact.status; \
+	{ $(MAKE) --no-print-directory g1ghz > build/g1ghz.log 2>&1; echo $$? > build/g1ghz.status; \
+	  $(MAKE) --no-print-directory compact > build/compact.log 2>&1; echo $$? > build/compact.status; } & lane=$$!; \
 	$(MAKE) --no-print-directory final netlist eco-tree eco-vectors eco-revb a1-tree a1-vectors eco-a1 || status=1; \
-	wait $$grade || { echo "the 1 GHz grade's flow failed, see build/g1ghz.log"; tail -20 build/g1ghz.log; status=1; }; \
 	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run signoff/dce_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -71,8 +75,15 @@ signoff:
 	$(SIGNOFF) run signoff/dce_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(A1_BUILD)/6_a1.v CHECK_ODB=$(A1_BUILD)/6_a1.odb \
 	  CHECK_BUILD=build/checks_a1 CHECK_LOCATE=spare_flop_core0 || status=1; \
+	wait $$lane; \
+	for level in g1ghz compact; do \
+	  test "$$(cat build/$$level.status 2>/dev/null)" = 0 \
+	    || { echo "the $$level flow failed, see build/$$level.log"; tail -20 build/$$level.log; status=1; }; \
+	done; \
 	$(SIGNOFF) run signoff/dce_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
+	$(SIGNOFF) run signoff/dce_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-compact || status=1; \
 	exit $$status
 
 # Layout picture for the README (needs xvfb-run and ImageMagick, from Debian's xvfb and imagemagick).

@@ -74,7 +74,9 @@ own-checks-compact:
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(C_BUILD)/6_final.v CHECK_ODB=$(C_BUILD)/6_final.odb \
 	  CHECK_BUILD=build/checks_compact CHECK_UTILIZATION="60 70"
 
-# Power, leakage and drop of the derivative beside revision A's, from each sign-off run on the same workload
+# Power, leakage, drop and areas of the derivative beside revision A's, from each sign-off run on the
+# same workload (C_POWER_A names another run's folder for revision A)
+C_POWER_A ?= build/signoff/dce
 compact-power:
-	$(PYTHON) grade/power_compare.py A=build/signoff/dce:signoff/dce.limits.toml \
+	$(PYTHON) grade/power_compare.py A=$(C_POWER_A):signoff/dce.limits.toml \
 	  dce_compact=build/signoff/dce_compact:signoff/dce_compact.limits.toml

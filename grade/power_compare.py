@@ -1,17 +1,19 @@
 """Power of two sign-off runs side by side, from each run's power/instances.tsv: internal,
 switching, leakage and total of the standard cells and of the macros' own views. Sign-off's
 power figure adds each macro's estimate from the limits on top of these, and that sum is printed
-too.
+too, with the static drop and the areas from each run's report.json.
 
     python3 grade/power_compare.py NAME=RUN_FOLDER:LIMITS.toml NAME=RUN_FOLDER:LIMITS.toml
 """
 
+import json
 import os
 import sys
 import tomllib
 
 MACROS = ("fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_256x32", "fakeram_256x128")
 COLUMNS = ("internal_w", "switching_w", "leakage_w", "total_w")
+FIGURES = ("ir_drop_pct", "die_area_um2", "cell_area_um2")
 
 
 def read_run(folder, limits_path):
@@ -40,6 +42,13 @@ def read_run(folder, limits_path):
             rows += 1
     if not rows or not sums["macros"][3]:
         raise SystemExit(f"power_compare: {path} holds no cells or no macros")
+    report = os.path.join(folder, "report.json")
+    with open(report) as handle:
+        figures = json.load(handle)["figures"]
+    missing = [key for key in FIGURES if key not in figures]
+    if missing:
+        raise SystemExit(f"power_compare: {report} has no {', '.join(missing)}")
+    sums["figures"] = [figures[key] for key in FIGURES]
     return sums, estimate
 
 
@@ -61,6 +70,8 @@ def main():
     print(f"{'macro estimates (limits)':34}" + "".join(f"{estimate:14.3f}" for _, _, estimate in runs))
     print(f"{'sign-off total':34}" + "".join(
         f"{(sums['cells'][3] + sums['macros'][3]) * 1e3 + estimate:14.3f}" for _, sums, estimate in runs))
+    for index, key in enumerate(FIGURES):
+        print(f"{key + ' (report.json)':34}" + "".join(f"{sums['figures'][index]:14.3f}" for _, sums, _ in runs))
     return 0
 
 

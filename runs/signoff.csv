@@ -41,6 +41,20 @@ dce_a1,setup_slack_ns,0.013533
 dce_a1,synth_cells,36125
 dce_a1,timed_endpoints,21206
 dce_a1,wire_length_um,446641
+dce_compact,bench_block_cycles,1036
+dce_compact,bench_latency_cycles,18
+dce_compact,cell_area_um2,5170.71
+dce_compact,core_area_um2,25460.2
+dce_compact,die_area_um2,26953.2
+dce_compact,excepted_endpoints,0
+dce_compact,exceptions,2
+dce_compact,hold_slack_ns,0.006972
+dce_compact,period_ns,1.111
+dce_compact,power_mw,178.687
+dce_compact,setup_slack_ns,0.026158
+dce_compact,synth_cells,35994
+dce_compact,timed_endpoints,21204
+dce_compact,wire_length_um,438347
 dce_eco,bench_block_cycles,1036
 dce_eco,bench_latency_cycles,18
 dce_eco,cell_area_um2,5239.57

@@ -1,13 +1,11 @@
 # Post-route repair of the compact derivative, one mode a session
 #
-# The global router's incremental mode, which revision A's repair opens around its steps, takes the
-# detailed wire off every net that a repair step touches, even a net whose cell only changed its
-# threshold voltage or whose trial buffer was taken back, so that dozens of unchanged nets had to be
-# routed again (runs/compact.rst, the repair). Here the repair runs without it: nets that the repair
-# changes get placement estimates, and afterwards only the nets of added, resized, moved, rewired or
-# removed cells lose their wires. A cell that only changed its threshold voltage keeps them, since
-# the three Vt libraries draw every cell with the same pins and blockages. A global route then
-# gives the router its guides.
+# Revision A's repair, changed in its routing only. Every repair move, a threshold-voltage swap or a
+# buffer tried and taken back included, marks the cell's nets dirty in the global router, whose
+# incremental route then takes their detailed wires off. Those nets are routed with the changed
+# ones, and the grade's whole reroute is not needed. The router can then stop on a pin without an
+# access point beside the changed cells (DRT-1231); that pin's net loses its wire and the router
+# runs again (runs/compact.rst, the repair).
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 set mode $::env(REPAIR_MODE)
@@ -17,8 +15,8 @@ load_stage $source_db
 set block [ord::get_db_block]
 set_thread_count 8
 
-# A cell's footprint is its master without the Vt suffix, so a Vt swap keeps it. Its connections
-# count too, since repair swaps the nets of commutative inputs.
+# Cells by footprint (the master without its Vt suffix), place and connections, so that the
+# record can tell a Vt swap from a resized, moved or rewired cell
 proc cell_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -74,9 +72,7 @@ foreach inst [$block getInsts] {
 }
 
 # Parasitics of the routed wires come from a session of their own, since extraction rewrites the
-# wires and the router then takes every net for unrouted. The placement estimate goes first, so
-# that it serves only the nets that the repair changes.
-estimate_parasitics -placement
+# wires and the router then takes every net for unrouted.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(REPAIR_SPEF)
 }
@@ -102,6 +98,7 @@ foreach inst [$block getInsts] {
     lappend spares $inst
   }
 }
+global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 wire_census "after repair_design"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
@@ -135,11 +132,23 @@ dict for {name state} $states_after {
     } elseif {[lindex $before 5] ne [lindex $state 5]} {
       set kind rewired
     } else {
-      dict incr kinds threshold
-      continue
+      set kind threshold
     }
   }
   dict incr kinds $kind
+  if {$kind eq "rewired"} {
+    # only the pins whose net changed, since a macro rewired at one pin keeps the others' wires
+    set pins_before [lindex $before 5]
+    foreach {pin net} [lindex $state 5] {
+      if {![dict exists $pins_before $pin] || [dict get $pins_before $pin] ne $net} {
+        dict set changed_nets $net 1
+        if {[dict exists $pins_before $pin]} {
+          dict set changed_nets [dict get $pins_before $pin] 1
+        }
+      }
+    }
+    continue
+  }
   foreach net [cell_nets [$block findInst $name]] {
     dict set changed_nets $net 1
   }
@@ -163,6 +172,7 @@ foreach name [dict keys $changed_nets] {
 puts "post-route repair, $mode: cells [join [lmap {kind count} $kinds {list $kind $count}] {, }]"
 puts "post-route repair, $mode: [dict size $changed_nets] nets changed, $rerouted wires removed"
 
+global_route -end_incremental -congestion_report_file $build/reports/5_2_${mode}_congestion.rpt
 global_connect
 
 # A net that lost its wire in the repair without a change of its cells is routed too.
@@ -175,9 +185,32 @@ foreach name [unwired_nets] {
 puts "post-route repair, $mode: [llength $lost] more nets lost their wire in the repair: $lost"
 incr rerouted [llength $lost]
 
+# The router, run on a routed design, can stop with DRT-1231 on a pin of an untouched cell beside
+# the changed ones, where it finds no access point. That pin's net then loses its wire too, and the
+# router runs again, at most five times. The error names the pin only in the router's messages,
+# so they are caught and passed on to the log.
 if {$rerouted} {
-  global_route -congestion_report_file $build/reports/5_2_${mode}_congestion.rpt
-  detailed_route -output_drc $build/reports/5_2_${mode}_drc.rpt -drc_report_iter_step 10 -verbose 1
+  set seen {}
+  while {1} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/5_2_${mode}_drc.rpt -drc_report_iter_step 10 \
+      -verbose 1} message]
+    set output [utl::redirectStringEnd]
+    utl::report [string map {"\{" "\{\{" "\}" "\}\}"} [string trimright $output]]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]
+        || "$inst_name/$pin_name" in $seen || [llength $seen] == 5} {
+      error $message
+    }
+    lappend seen $inst_name/$pin_name
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts "post-route repair, $mode: no access point at $inst_name/$pin_name, net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
 if {![design_is_routed]} {
   error "unrouted nets remain"
