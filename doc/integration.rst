@@ -591,8 +591,8 @@ with core_clk at 1.000 ns and cfg_clk at 2.000 ns, divided by two and in phase
 as before. Scan shift stays at 10 ns. Revisions B and A1 are changes of
 revision A and do not apply to the grade.
 
-The grade is not signed off yet: its sign-off fails on one clock-pin slew
-(``signoff/pending``), and its views are those of run ``g1ghz-2``.
+The grade is signed off (run ``g1ghz-3``, again in ``release-1.2``), and its
+views are those of ``g1ghz-3``.
 
 ``make handoff-compare-1ghz`` checks the grade's abstract against revision
 A's: size, class, every pin's direction, use, layer and rectangles, and the
@@ -608,6 +608,253 @@ the obstruction shapes follow the grade's own wiring. What differs:
   release-1.1);
 - the netlists, parasitics and layout.
 
+Compact derivative
+------------------
+
+The derivative ``dce_compact`` is revision A, from the same synthesized
+netlist and constraints, in a die of 235.44 x 114.48 um (26,953 um2) instead
+of 261.36 x 133.92 um (specification, *Compact derivative*). It is a block of
+its own, built by the flow in ``build/compact``, with its own cells, trees,
+wires and grid on the smaller outline. The chip takes it by the views in
+``build/handoff/C`` (``make handoff-compact``) and times it exactly as
+revision A: the same clocks, port budgets, reset lengths and modes. Revisions
+B and A1 are changes of revision A and do not apply to the derivative.
+
+Every pin stays on revision A's edge and layer and in revision A's order
+along that edge, so each bus keeps its bit order, and only the spacing
+changes. The clocks stay in the middle of the north edge. The east pins move
+to the top of the east edge, beside the output logic above the slot
+memories, because the last slot memory now stands against the east edge.
+The spans below come from both levels' ``dce_pins.csv`` (revision A's
+``release-1.2`` database and the derivative's ``compact-1``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 8 8 22 22
+
+   * - Edge
+     - Port
+     - Layer
+     - Pins
+     - Revision A (um)
+     - Derivative (um)
+   * - west
+     - ``s_axis_tdata[63:0]``
+     - M4
+     - 64
+     - 47.868 to 75.708
+     - 40.908 to 64.716
+   * - west
+     - ``s_axis_tvalid``
+     - M4
+     - 1
+     - 54.204
+     - 46.332
+   * - west
+     - ``s_axis_tlast``
+     - M4
+     - 1
+     - 54.300
+     - 46.428
+   * - west
+     - ``core_rst_n``
+     - M4
+     - 1
+     - 54.492
+     - 46.572
+   * - west
+     - ``s_axis_tready``
+     - M4
+     - 1
+     - 54.588
+     - 46.668
+   * - north
+     - ``scan_out[15:0]``
+     - M5
+     - 16
+     - 95.868 to 115.836
+     - 86.364 to 104.364
+   * - north
+     - ``scan_in[15:0]``
+     - M5
+     - 16
+     - 131.100 to 132.540
+     - 118.092 to 119.532
+   * - north
+     - ``scan_en``
+     - M5
+     - 1
+     - 132.636
+     - 119.628
+   * - north
+     - ``cfg_clk``
+     - M5
+     - 1
+     - 136.764
+     - 123.180
+   * - north
+     - ``core_clk``
+     - M5
+     - 1
+     - 140.604
+     - 126.636
+   * - north
+     - ``s_axil_awaddr[11:0]``
+     - M5
+     - 12
+     - 144.732 to 224.412
+     - 130.380 to 202.188
+   * - north
+     - ``s_axil_awready``
+     - M5
+     - 1
+     - 145.020
+     - 130.668
+   * - north
+     - ``s_axil_wready``
+     - M5
+     - 1
+     - 145.116
+     - 130.764
+   * - north
+     - ``s_axil_bvalid``
+     - M5
+     - 1
+     - 145.212
+     - 130.860
+   * - north
+     - ``cfg_rst_n``
+     - M5
+     - 1
+     - 145.308
+     - 130.956
+   * - north
+     - ``s_axil_arready``
+     - M5
+     - 1
+     - 145.404
+     - 131.052
+   * - north
+     - ``s_axil_rvalid``
+     - M5
+     - 1
+     - 145.500
+     - 131.148
+   * - north
+     - ``s_axil_araddr[11:0]``
+     - M5
+     - 12
+     - 145.692 to 224.604
+     - 131.340 to 202.380
+   * - north
+     - ``s_axil_rdata[31:0]``
+     - M5
+     - 32
+     - 146.076 to 154.140
+     - 131.724 to 139.788
+   * - north
+     - ``s_axil_awvalid``
+     - M5
+     - 1
+     - 146.940
+     - 132.588
+   * - north
+     - ``s_axil_bresp[1:0]``
+     - M5
+     - 2
+     - 147.516 to 147.612
+     - 133.164 to 133.260
+   * - north
+     - ``s_axil_arvalid``
+     - M5
+     - 1
+     - 147.708
+     - 133.356
+   * - north
+     - ``s_axil_bready``
+     - M5
+     - 1
+     - 147.804
+     - 133.452
+   * - north
+     - ``s_axil_rready``
+     - M5
+     - 1
+     - 150.684
+     - 136.332
+   * - north
+     - ``s_axil_rresp[1:0]``
+     - M5
+     - 2
+     - 150.780 to 150.876
+     - 136.428 to 136.524
+   * - north
+     - ``s_axil_wdata[31:0]``
+     - M5
+     - 32
+     - 150.972 to 153.948
+     - 136.620 to 139.596
+   * - north
+     - ``s_axil_wvalid``
+     - M5
+     - 1
+     - 154.044
+     - 139.692
+   * - north
+     - ``s_axil_wstrb[3:0]``
+     - M5
+     - 4
+     - 223.932 to 224.220
+     - 201.708 to 201.996
+   * - east
+     - ``m_axis_tdata[63:0]``
+     - M4
+     - 64
+     - 17.052 to 39.516
+     - 89.004 to 96.972
+   * - east
+     - ``m_axis_tkeep[7:0]``
+     - M4
+     - 8
+     - 27.324 to 72.924
+     - 92.844 to 108.972
+   * - east
+     - ``m_axis_tuser[15:0]``
+     - M4
+     - 16
+     - 36.540 to 79.164
+     - 95.916 to 110.988
+   * - east
+     - ``m_axis_tvalid``
+     - M4
+     - 1
+     - 69.468
+     - 107.580
+   * - east
+     - ``m_axis_tlast``
+     - M4
+     - 1
+     - 71.580
+     - 108.300
+
+The supply pins are the M7 straps at revision A's pitch of 10.8 um across the
+narrower die, 22 shapes for each of VDD and VSS.
+
+``make handoff-compare-compact`` lists the derivative's views beside
+revision A's and fails unless every pin has revision A's direction, edge and
+layer and every edge revision A's order (``compact/pins_compare.py`` on both
+pin tables). What differs:
+
+- the size and the abstract: the LEF's outline, pin rectangles and
+  obstructions are the derivative's;
+- the timing abstract: every Liberty number is the derivative's own, from
+  its own trees and wires, against the same budgets;
+- the power and drop, from both sign-off runs on the same workload (``make
+  compact-power``): 178.69 mW against 179.15 mW at TT, standard-cell leakage
+  0.028 mW on both, and a static drop of 1.99% against 2.49% (``compact-1``
+  against ``release-1.2``), all estimates like revision A's;
+- the netlists, parasitics and layout.
+
 Views
 -----
 
@@ -618,9 +865,11 @@ handoff-a`` (revision A, from ``build/flow/6_final.odb`` and ``.gds``, into
 handoff-a1`` (revision A1, from ``build/eco_a1/6_a1.odb`` and ``.gds``, into
 ``build/handoff/A1``), and ``make handoff-1ghz`` (the 1 GHz grade, from
 ``build/g1ghz/6_final.odb`` and ``.gds``, into ``build/handoff/G1``), whose
-constraints are the grade's. ``make handoff`` runs all four. A target whose
+constraints are the grade's, and ``make handoff-compact`` (the compact
+derivative, from ``build/compact/6_final.odb`` and ``.gds``, into
+``build/handoff/C``). ``make handoff`` runs all five. A target whose
 database is missing fails and names it, so ``make handoff`` fails until the
-ECO databases and the grade's exist. ``HANDOFF_A``, ``HANDOFF_B`` and ``HANDOFF_A1`` name
+ECO databases, the grade's and the derivative's exist. ``HANDOFF_A``, ``HANDOFF_B`` and ``HANDOFF_A1`` name
 another database by folder and stem (for example
 ``HANDOFF_A=build/route4/6_final``), and ``HANDOFF_OUT`` another output
 folder. The views read the database as it stands and never rebuild it.

@@ -167,7 +167,10 @@ handoff-compare-1ghz: handoff-a handoff-1ghz
 	$(PYTHON) $(FLOW_SCRIPTS)/views_compare.py $(HANDOFF_OUT)/A $(HANDOFF_OUT)/G1 > $(HANDOFF_WORK)/compare_A_G1.txt
 	cat $(HANDOFF_WORK)/compare_A_G1_lef.txt $(HANDOFF_WORK)/compare_A_G1.txt
 
-# The compact derivative's views against revision A's: its abstract is smaller and its pins respaced
+# The compact derivative's views against revision A's: its abstract is smaller and its pins
+# respaced, so the views differ, while every pin keeps its direction, edge, layer and order.
 handoff-compare-compact: handoff-a handoff-compact
+	$(PYTHON) compact/pins_compare.py $(HANDOFF_OUT)/A/dce_pins.csv $(HANDOFF_OUT)/C/dce_pins.csv \
+	  > $(HANDOFF_WORK)/compare_A_C_pins.txt || { cat $(HANDOFF_WORK)/compare_A_C_pins.txt; exit 1; }
 	$(PYTHON) $(FLOW_SCRIPTS)/views_compare.py $(HANDOFF_OUT)/A $(HANDOFF_OUT)/C > $(HANDOFF_WORK)/compare_A_C.txt
-	cat $(HANDOFF_WORK)/compare_A_C.txt
+	cat $(HANDOFF_WORK)/compare_A_C_pins.txt $(HANDOFF_WORK)/compare_A_C.txt

@@ -146,3 +146,160 @@ pointed to a change of channels, density, padding or blockages, so the
 floorplan and settings were kept and the same databases went on to
 detailed routing. Shift-mode hold was not read at global route; the
 post-route repair covers it.
+
+Detailed routing and sign-off of ``compact-1``
+----------------------------------------------
+
+The same databases went on with ``make compact``; the repair stages ran
+with the repair script of 7e121bd (the repair section below gives its
+history). The router cleared the design in seven passes (20,154, 5,094,
+188, 8, 2, 2 and 0 violations) in 39 minutes at a peak of 17.5 GB; revision A's
+``route-6`` took six. On the flow's extraction the routed database gave setup
++13.8 ps and hold +6.9 ps, so the design lost 7.4 ps of setup from global
+route to the routed wires (the grade lost 23 to 27 ps).
+
+The functional post-route repair added three buffers on the compressed
+memory's output nets of slot 0 (setup to +26.5 ps on the extracted wires),
+changed no other cell and routed five nets again: 2 wires removed, 3 new
+nets, none lost. Its router took 20 minutes (initial pass, then 136, 136
+and 0 violations). The scan-shift repair changed nothing and did not route.
+The final stage's report: setup +26.2 ps, hold +7.0 ps, 39,077 cells, 64.7%
+utilization, 128 SLVT cells.
+
+Sign-off (``signoff run signoff/dce_compact.toml -j 8 --record``):
+**SIGNOFF PASS dce_compact, 29 checks passed** (not applicable: antenna,
+rebuilt, levels, faults, record). The [frozen] ports and pin order are kept
+against revision A's routed database. The own checks (``make
+own-checks-compact``) pass 3 of 3: scan shift through all 16 chains, the
+four-state run, utilization 64.7% (band 60 to 70%) and SLVT 128 of 39,077
+cells (0.33%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - ``compact-1``
+     - revision A, ``release-1.2``
+   * - die
+     - 235.44 x 114.48 um, 26,953 um2
+     - 261.36 x 133.92 um, 35,001 um2
+   * - utilization (own check)
+     - 64.7%
+     - 49.7%
+   * - setup, func SS
+     - +26.2 ps
+     - +13.5 ps
+   * - hold, FF
+     - +7.0 ps
+     - +5.1 ps
+   * - cell area
+     - 5,170.7 um2
+     - 5,230.2 um2
+   * - wire length
+     - 438,350 um
+     - 446,191 um
+   * - total power at TT (estimate)
+     - 178.69 mW
+     - 179.15 mW
+   * - standard cells' power, of which leakage
+     - 12.46 mW, 0.028 mW
+     - 12.95 mW, 0.028 mW
+   * - static drop (estimate)
+     - 1.99%
+     - 2.49%
+
+Power and drop come from ``make compact-power`` on both runs' reports
+(revision A's from the ``release-1.2`` clone, the same workload), and they are
+estimates, since the SRAMs have typical-only views and the limits' power
+figures. The drop agrees with the placement estimate of 2.00%. The rtl check
+rests 6 of 15,166 compare points (slot age matrix bits) on 20,000 random
+cycles, as in revision A. DRC ran on 58 of the die's 288 windows, as the
+command draws them.
+
+The repair: why a partial reroute failed, and what the derivative does
+----------------------------------------------------------------------
+
+Revision A's post-route repair removes the wires of the nets whose cells it
+changed and routes only those. The grade's repair routes the whole design
+again each time it changes anything (about 45 minutes), because a partial
+reroute first stopped with DRT-1231 on pins of untouched flops and then left
+shorts beside cells that had only changed their threshold voltage
+(``runs/g1ghz.rst``), and because a hold repair that changed nothing once
+left a net without its wire. We traced both on the grade's routed database
+of ``g1ghz-3`` (``build/g1ghz/5_route.odb`` and its extraction), in a
+scratch folder with the grade's scripts and a repair script that counts the
+nets without a wire after each step.
+
+Why nets lose their wires. The counts after each step of the functional
+repair:
+
+.. code-block:: text
+
+   post-route repair, func, before: setup -12.0 ps, hold 0.4 ps, slew 0, capacitance 0
+   post-route repair, func, before: 0 nets without wire
+   post-route repair, func, after repair_design: 0 nets without wire
+   post-route repair, func, after setup repair: 56 nets without wire
+   post-route repair, func, after hold repair: 61 nets without wire
+   post-route repair, func: cells added 3, resized 3, moved 11, rewired 1, removed 0, threshold 17
+   post-route repair, func: 77 nets changed, 17 wires removed
+   post-route repair, func: 1 more nets lost their wire in the repair: u_hash/_00472_
+
+The wires go during setup and hold repair, before the script removes any. A
+probe on the same database showed the mechanism: disconnecting and
+reconnecting a pin, or swapping a flop from LVT to SLVT (``swapMaster``),
+keeps the net's wire in odb, but under ``global_route -start_incremental``
+both mark the net for the global router, whose incremental update then
+removes the detailed wire. A repair run without the incremental session
+crashed in its first threshold-voltage swap, and its stack names the path:
+
+.. code-block:: text
+
+   2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+   3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+   4# odb::dbInst::swapMaster(odb::dbMaster*)
+   5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+   6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float)
+
+So every cell that a repair step touches, including a Vt swap and a move
+that the resizer tries and takes back, loses the wires of its nets when the
+resizer refreshes its estimates on the global routes. That is how the
+scan-shift repair of ``release-1.2`` left ``u_hash/_00472_`` without a wire
+while reporting no change; the same net appears above. Although the three Vt
+libraries draw every cell with the same pins and blockages (only the
+implant layers differ), a Vt-swapped cell's nets cannot keep their wires in
+this tool.
+
+Why the partial reroute fails. Routing the 78 nets without wire (revision A's
+script with the lost nets added) gave 568 violations after the first pass
+and 194 after the second, and then stopped in the third:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_regs.w_data\[3\]$_DFFE_PP_/SE does not have access point
+
+This is a scan-enable pin of a flop that the repair did not touch, as in the
+grade's attempt 2 (two other SE pins). The router finds a pin without an
+access point only once its later passes rip up routed nets around the
+changed cells, so the pin's cell had been left out of its pin-access pass;
+we read that from the passes in which the error comes, not from the tool's
+source. With that net's wire removed as well, the router ran through
+(773, 397, 384, 200 violations, then 194 in each of the remaining 61
+passes, which took no time) and left 194 violations, 173 of them M2 spacing between
+rerouted nets of ``u_history`` next to cells whose Vt had changed, which
+matches the shorts of attempt 2. The passes did no work on them, so the
+router does not clear violations among the pins of a routed design.
+
+What the derivative does (``compact/scripts/repair_postroute.tcl``). Its
+repair is revision A's with three changes to the routing: it routes the
+changed nets and every net that lost its wire in the repair; when the
+router stops with DRT-1231 it removes the wire of the named pin's net and
+routes again; and where the router leaves violations, it removes every
+signal wire and routes the whole design, as the grade does. The derivative
+so routes only what the repair changed when the router can finish, which
+it did in ``compact-1``, whose repair added three buffers and changed
+nothing else. A repair that swaps Vt or moves cells beside routed pins, as
+the grade's does, can still end in the whole reroute. Revision A's and the
+grade's scripts are unchanged, since the same change on the grade gives the
+whole reroute after an incremental attempt that cannot finish, which is no
+better.

@@ -192,6 +192,7 @@ incr rerouted [llength $lost]
 if {$rerouted} {
   set seen {}
   while {1} {
+    file delete -force $build/reports/5_2_${mode}_drc.rpt
     utl::redirectStringBegin
     set failed [catch {detailed_route -output_drc $build/reports/5_2_${mode}_drc.rpt -drc_report_iter_step 10 \
       -verbose 1} message]
@@ -210,6 +211,35 @@ if {$rerouted} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+  }
+}
+
+# Where the router leaves violations (the grade's repair left 194 on its Vt-swapped and lost nets,
+# which 60 passes did not clear), every signal wire goes and the whole design is routed again on
+# the global routes.
+proc drc_count {report} {
+  if {![file exists $report]} {
+    error "the router wrote no violation report $report"
+  }
+  set handle [open $report]
+  set count [regexp -all {violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+set report $build/reports/5_2_${mode}_drc.rpt
+if {$rerouted && [set violations [drc_count $report]]} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "post-route repair, $mode: $violations violations left, the wires of all $removed nets go and the router routes them again"
+  file delete -force $report
+  detailed_route -output_drc $report -drc_report_iter_step 10 -verbose 1
+  if {[set violations [drc_count $report]]} {
+    error "$violations routing violations remain, see $report"
   }
 }
 if {![design_is_routed]} {

@@ -16,9 +16,12 @@ Release 1.2 is declared. Its figures come from run `release-1.2`, one
 clone at fba1b39, which signed off all four built levels
 (`runs/release-1.2.rst`). The `runs/signoff.csv` that the run rewrote equals
 the committed file. The commits after fba1b39 add records and the compact
-derivative. They leave the inputs of the four levels' builds and sign-offs
-as they were, except that the own checks' utilization band became a
-parameter with the same default (45 to 55%).
+derivative `dce_compact`, which is signed off in the working build (run
+`compact-1`, `runs/compact.rst`) but not yet in a release run. They leave
+the inputs of the four released levels' builds and sign-offs as they were,
+except that the own checks' utilization band became a parameter with the
+same default (45 to 55%). Release 1.3, one `make signoff` of all five
+levels from an empty `build/`, has not been run.
 
 | Level | Function | core_clk | Die | Run, commit | Sign-off | Setup (SS) | Hold (FF) | IR drop (estimate) | Power (estimate) |
 |---|---|---|---|---|---|---|---|---|---|
@@ -26,7 +29,7 @@ parameter with the same default (45 to 55%).
 | revision B (`dce_eco`) | A with far literals (CTRL bit 8) | 1.111 ns | as A | `release-1.2`, fba1b39 | SIGNOFF PASS, 28 checks | +6.7 ps | +5.0 ps | 2.49% | 179.16 mW |
 | revision A1 (`dce_a1`) | A with STATUS bit 3, ERROR, in metal only | 1.111 ns | as A | `release-1.2`, fba1b39 | SIGNOFF PASS, 28 checks | +13.5 ps | +5.1 ps | 2.49% | 179.15 mW |
 | 1 GHz grade (`dce_1ghz`) | A's, cycle for cycle | 1.000 ns | as A | `release-1.2`, fba1b39 | SIGNOFF PASS, 28 checks | +6.5 ps | +2.9 ps | 2.76% | 198.79 mW |
-| compact derivative (`dce_compact`) | A's, from A's RTL and netlist | 1.111 ns | goal at most 27,000 um2, planned 235.44 x 114.48 um | not built yet | not built yet | not built yet | not built yet | not built yet | not built yet |
+| compact derivative (`dce_compact`) | A's, from A's netlist | 1.111 ns | 235.44 x 114.48 um, 26,953 um2 | `compact-1`, 7e121bd (working build) | SIGNOFF PASS, 29 checks | +26.2 ps | +7.0 ps | 1.99% | 178.69 mW |
 
 Power is sign-off's at TT on the bench workload. It adds the locked
 limits' SRAM estimates (66.0 mW for revision A, 73.4 mW for the grade) to
@@ -42,16 +45,17 @@ Setup is timed at SS with 5% OCV and 30 ps uncertainty, and hold at every
 corner with 8 ps. Figures are from `release-1.2` unless a cell names
 another run.
 
-| Target (specification) | Revision A | Revision B | Revision A1 | 1 GHz grade |
-|---|---|---|---|---|
-| max slew 0.32 ns, capacitance | no pin over | pass | no pin over, worst touched net 314 ps (`net3920`, `eco-a1`) | no pin over |
-| one block per 1,040 cycles at most | 1,036 | 1,036 | 1,036 | 1,036 |
-| first output beat at most 20 cycles after the last input beat, every block | 18 | 18 | 18 | 18 |
-| die at most 35,200 um2, outline about 2:1, 50% utilization | 35,001 um2, 49.7% | 35,001 um2, 49.7% | 35,001 um2, 49.7% | 35,001 um2, 50.0% |
-| planned size about 40,000 placed cells (`runs/slot-count.rst`) | 39,424 | 39,503 | 39,424 | 40,276 |
-| SLVT at most 25% of cells | 145 (0.37%) | pass | pass | 203 (0.50%) |
-| static IR drop within 3% | 2.49% | 2.49% | 2.49% | 2.76% |
-| routing M2 to M7, DRC, LVS, equiv, rtl | pass | pass | pass | pass |
+| Target (specification) | Revision A | Revision B | Revision A1 | 1 GHz grade | Compact (`compact-1`) |
+|---|---|---|---|---|---|
+| max slew 0.32 ns, capacitance | no pin over | pass | no pin over, worst touched net 314 ps (`net3920`, `eco-a1`) | no pin over | no pin over |
+| one block per 1,040 cycles at most | 1,036 | 1,036 | 1,036 | 1,036 | 1,036 |
+| first output beat at most 20 cycles after the last input beat, every block | 18 | 18 | 18 | 18 | 18 |
+| die at most 35,200 um2, outline about 2:1, 50% utilization | 35,001 um2, 49.7% | 35,001 um2, 49.7% | 35,001 um2, 49.7% | 35,001 um2, 50.0% | |
+| compact: die at most 27,000 um2, 2:1 to 2.2:1, about 65% | | | | | 26,953 um2, 2.06:1 (core 2.10:1), 64.7% |
+| planned size about 40,000 placed cells (`runs/slot-count.rst`) | 39,424 | 39,503 | 39,424 | 40,276 | 39,077 |
+| SLVT at most 25% of cells | 145 (0.37%) | pass | pass | 203 (0.50%) | 128 (0.33%) |
+| static IR drop within 3% | 2.49% | 2.49% | 2.49% | 2.76% | 1.99% |
+| routing M2 to M7, DRC, LVS, equiv, rtl | pass | pass | pass | pass | pass |
 
 Revision A has no path from an input port to an output port
 (`make check-port-paths`, in CI). Its coverage is 100% of lines and 99.65%
@@ -81,18 +85,19 @@ change it only through `eco/revb.patch`, `eco/reva1.patch` and
 
 Closed:
 
-* specification, interface and design review with reviews R1 to R4, B1 to B8, A1-1 to A1-5 and G1 to G4 (`doc/`)
+* specification, interface and design review with reviews R1 to R4, B1 to B8, A1-1 to A1-5, G1 to G4 and C1 to C3 (`doc/`)
 * cycle-accurate model with decoder, RTL at COMPARE_SLOTS = 6, self-checking testbench with twelve runs, constraints for the func and shift modes
 * flow from synthesis to GDS on the 50% outline, with scan, spares, power grid, clock trees, post-route repair and fill (`runs/closure.rst`)
 * revision B by scripted ECO on revision A's routed database, repeatable to the byte (`runs/eco-revb.rst`)
 * revision A1 by a metal-only ECO on spare cells, with its mask list (`runs/eco-a1.rst`)
 * the 1 GHz grade by the whole flow from a patched tree, in revision A's outline and pins (`runs/g1ghz.rst`)
+* the compact derivative at 26,953 um2 from revision A's netlist, in revision A's pin order, from its first floorplan (`compact-1`): SIGNOFF PASS with 29 checks, own checks 3 of 3, hand-off views (`runs/compact.rst`)
+* why the grade's post-route repair reroutes the whole design: every net of a cell that a repair step touches loses its wire through the global router's incremental update, and the router's partial reroute then stops on pins without access points or leaves violations it does not clear (`runs/compact.rst`, the repair)
 * release 1.2, with SIGNOFF PASS and own checks 3 of 3 for revisions A, B, A1 and the grade from one clean run, with hand-off views of all four levels (`runs/release-1.2.rst`) and integration notes (`doc/integration.rst`)
 
 Open:
 
-* the compact derivative `dce_compact`, which is being built. Its sign-off, its hand-off views and release 1.3 are open.
-* why the grade's post-route repair has to reroute the whole design (about 45 minutes a repair). The partial reroute stopped on pins without an access point and then left shorts, and the cause is being traced.
+* release 1.3: one `make signoff SIGNOFF_FLAGS=--record` of all five levels in a fresh clone from an empty `build/`, with the hand-off views of each level compared with the working build's. The compact derivative is signed off and handed off only in the working build (`compact-1`).
 
 No check of a built level is open, and `signoff/pending` has no row.
 
@@ -102,6 +107,7 @@ Noticed and left alone:
 * Revision B's post-route repair routes a handful of nets with whole-design router passes of about 7 minutes each.
 * 6 of about 15,170 rtl compare points (slot age matrix bits) rest on 20,000 random cycles, not a proof, and 6 of 15,190 in the grade.
 * The grade's clock-tree report reads the DMA input class 20 ps better than a fresh reading of the same database, because it sets port delays before its repair.
+* The compact derivative's strip above the slot memories carries the busiest horizontal routing of the die (guide demand up to 130% of M2 capacity at global route, against 92% at revision A's busiest place) and routed clean; its channels stay below 75% of their vertical tracks. Its hold margin at sign-off is +7.0 ps, and its partial reroute has so far met only a repair that added three buffers.
 
 Earlier releases, attempts and the way the figures got here are in the run
 records, mainly `runs/release-1.2.rst` and `runs/eco-a1.rst`.
@@ -120,11 +126,13 @@ check, and `signoff run --early` on the placed database. Before the compact
 derivative's groups were added it took about 16 minutes on this machine,
 with other runs beside it.
 
-`make signoff` builds revision A, both ECOs and, beside them, the grade's
-flow, then runs `signoff run signoff/<level>.toml` and the own checks on
-each of the four levels. `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`. From an empty `build/` it took 4 hours 23 minutes in
-`release-1.2`.
+`make signoff` builds revision A and both ECOs and, in a second lane beside
+them, the grade's flow and then the compact derivative's, so that no more
+than two detailed routes share the memory. It runs `signoff run
+signoff/<level>.toml` and the own checks on revisions A, B and A1 while the
+second lane goes on, then on the grade and the derivative.
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. With four levels it took
+4 hours 23 minutes in `release-1.2`; the five-level run has not been made.
 
 | Level | Targets |
 |---|---|
@@ -132,7 +140,7 @@ each of the four levels. `SIGNOFF_FLAGS=--record` renews
 | revision B | `make eco-tree` (patched copy), `eco-revb` (ECO on the routed database) |
 | revision A1 | `make a1-tree`, `a1-function`, `eco-a1` (with the touched-net report and mask list), `gds-xor-self-test` |
 | 1 GHz grade | `make g1ghz-tree`, `g1ghz`, `g1ghz-global-route`, `g1ghz-baseline`, `g1ghz-classes CLASSES_DB=...`, `g1ghz-function`, `g1ghz-select-proof`, `g1ghz-mutant-proof`, `own-checks-1ghz`, `g1ghz-power`, `pin-table` |
-| compact derivative | `make compact`, `compact-global-route`, `compact-pin-table`, `own-checks-compact`, `compact-power` |
+| compact derivative | `make compact`, `compact-global-route`, `compact-pin-table`, `compact-maps`, `compact-classes`, `compact-ir-estimate`, `own-checks-compact`, `compact-power` |
 | hand-off | `make handoff` (GDS, netlists, LEF, Liberty and SPEF at SS, TT and FF, standalone SDCs, in `build/handoff/`), `handoff-a`, `handoff-b`, `handoff-a1`, `handoff-1ghz`, `handoff-compact`, and against revision A's views `handoff-compare` (A1), `handoff-compare-1ghz`, `handoff-compare-compact` |
 
 Note that `make handoff` needs the databases of every level, the compact
