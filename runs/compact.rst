@@ -303,3 +303,28 @@ the grade's does, can still end in the whole reroute. Revision A's and the
 grade's scripts are unchanged, since the same change on the grade gives the
 whole reroute after an incremental attempt that cannot finish, which is no
 better.
+
+Second build of the repair stages
+---------------------------------
+
+The repair script then gained the whole-reroute fallback and the capture of
+the router's messages (b558238), and ``make compact`` built the repair stages,
+the final stage, GDS and netlist again from the same routed database. The
+repair made the same change (three buffers, five nets routed, no violation
+left, so no fallback), and the new ``6_final.def`` equals the signed-off one
+byte for byte. The two GDS files have an empty XOR on every layer
+(``flow/scripts/gds_xor.py --expect-equal``: 0 layers differ), so the
+sign-off of ``compact-1`` stands for the committed scripts.
+
+Hand-off
+--------
+
+``make handoff-compare-compact -j4`` wrote the 14 views of the derivative in
+``build/handoff/C`` (each Liberty corner in a session of its own, about
+35 s each) and compared them with revision A's in the same build. The pin
+check passes: 300 ports on both, each with revision A's direction, edge and
+layer, and revision A's order along the west (68 pins), north (142) and east
+(90) edges. Every other view differs, as expected for a new layout; the
+Liberty views differ in 4,854 of 9,027 numbers at SS (at most 211.5 ps or
+fF), 4,884 at TT and 4,883 at FF. The views were not compared with those of
+an earlier build of the derivative, since there is none yet.
