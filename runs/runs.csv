@@ -25,3 +25,4 @@ g1ghz-2,2026-12-25,335309a,grade attempt 2 to GDS; sign-off FAIL on one clock-pi
 g1ghz-3,2026-12-25,c1a4af7,grade: release-1.2a's database through functional repair; scan-shift repair rerun with the fixed wrapper; GDS and sign-off (SIGNOFF PASS),6,40276,5316,50.0,6.5,0.0,2.9,0,0,g1ghz.rst
 release-1.2,2026-12-25,fba1b39,one make signoff from an empty build/ in a fresh clone: revisions A / B / A1 and the 1 GHz grade (SIGNOFF PASS each; figures of revision A),6,39424,5230,49.7,13.5,0.0,5.1,0,0,release-1.2.rst
 compact-1,2026-12-26,b380f0f,"compact derivative, first cut: floorplan to global route at the target outline (die 26,953 um2)",6,39074,5170,64.7,21.2,0.0,15.0,0,,compact.rst
+compact-1,2026-12-26,7e121bd,"compact derivative to GDS: route, repair (5 nets rerouted), final; sign-off SIGNOFF PASS dce_compact (29 checks); repair stages rebuilt at b558238 with the same DEF",6,39077,5171,64.7,26.2,0.0,7.0,0,0,compact.rst
