@@ -29,7 +29,8 @@ compact-scripts:
 	$(call grade_scripts,$(C_BUILD),$(wildcard compact/scripts/*) grade/scripts/pin_place.tcl)
 
 C_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_BUILD=$(C_BUILD) FLOW_SCRIPTS=$(C_BUILD)/scripts \
-  FLOW_THREADS=$(C_THREADS) FLOW_EXTRA="$(C_BUILD)/scripts/pins.tcl"
+  FLOW_THREADS=$(C_THREADS) FLOW_EXTRA="$(C_BUILD)/scripts/pins.tcl" \
+  FLOW_REPAIR_EXTRA=$(C_BUILD)/scripts/route_repaired.tcl
 
 compact-global-route: compact-netlist compact-scripts
 	$(C_FLOW) $(C_BUILD)/5_1_grt.odb

@@ -283,26 +283,32 @@ grade's attempt 2 (two other SE pins). The router finds a pin without an
 access point only once its later passes rip up routed nets around the
 changed cells, so the pin's cell had been left out of its pin-access pass;
 we read that from the passes in which the error comes, not from the tool's
-source. With that net's wire removed as well, the router ran through
-(773, 397, 384, 200 violations, then 194 in each of the remaining 61
-passes, which took no time) and left 194 violations, 173 of them M2 spacing between
-rerouted nets of ``u_history`` next to cells whose Vt had changed, which
-matches the shorts of attempt 2. The passes did no work on them, so the
-router does not clear violations among the pins of a routed design.
+source.
 
-What the derivative does (``compact/scripts/repair_postroute.tcl``). Its
-repair is revision A's with three changes to the routing: it routes the
-changed nets and every net that lost its wire in the repair; when the
-router stops with DRT-1231 it removes the wire of the named pin's net and
-routes again; and where the router leaves violations, it removes every
-signal wire and routes the whole design, as the grade does. The derivative
-so routes only what the repair changed when the router can finish, which
-it did in ``compact-1``, whose repair added three buffers and changed
-nothing else. A repair that swaps Vt or moves cells beside routed pins, as
-the grade's does, can still end in the whole reroute. Revision A's and the
-grade's scripts are unchanged, since the same change on the grade gives the
-whole reroute after an incremental attempt that cannot finish, which is no
-better.
+A second and a third ``detailed_route`` in the same session then misled us.
+With that net's wire removed, a retry in the session ran through (773, 397,
+384, 200 violations, then 194 in each of the remaining 61 passes, which
+took no time) and left 194 violations, 173 of them M2 spacing between nets
+of ``u_history`` and others beside the cfg_clk delay buffers. A whole
+reroute in the same session, with every signal wire removed, went 20,158,
+5,042, 4,478, 341, 196 and then ended on the same 194 violations. The
+grade's own repair, which routes the whole design in the session's first
+``detailed_route``, ends with none (release-1.2's run) after the same
+repair steps on the same database, so the
+router carries state from one call to the next within a session, and only
+a route in a session of its own can be trusted.
+
+What the derivative does (``compact/scripts/repair_postroute.tcl`` and
+``route_repaired.tcl``). Its repair is revision A's with two changes to the
+routing. It routes the changed nets and every net that lost its wire in the
+repair, in an OpenROAD session of its own. If that route stops (DRT-1231) or
+leaves violations, a second session removes every signal wire and routes
+the whole design on the global routes, as the grade's repair does. The
+derivative so routes only what the repair changed when the router can
+finish, which it did in ``compact-1``, whose repair added three buffers and
+changed nothing else. A repair that swaps Vt or moves cells beside routed
+pins, as the grade's does, can still end in the whole reroute. Revision A's
+and the grade's scripts are unchanged.
 
 Second build of the repair stages
 ---------------------------------

@@ -3,9 +3,8 @@
 # Revision A's repair, changed in its routing only. Every repair move, a threshold-voltage swap or a
 # buffer tried and taken back included, marks the cell's nets dirty in the global router, whose
 # incremental route then takes their detailed wires off. Those nets are routed with the changed
-# ones, and the grade's whole reroute is not needed. The router can then stop on a pin without an
-# access point beside the changed cells (DRT-1231); that pin's net loses its wire and the router
-# runs again (runs/compact.rst, the repair).
+# ones, in a session of their own, and only where that route stops or leaves violations is the
+# whole design routed again, as in the grade (runs/compact.rst, the repair).
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 set mode $::env(REPAIR_MODE)
@@ -186,63 +185,28 @@ puts "post-route repair, $mode: [llength $lost] more nets lost their wire in the
 incr rerouted [llength $lost]
 
 # The router, run on a routed design, can stop with DRT-1231 on a pin of an untouched cell beside
-# the changed ones, where it finds no access point. That pin's net then loses its wire too, and the
-# router runs again, at most five times. The error names the pin only in the router's messages,
-# so they are caught and passed on to the log.
-if {$rerouted} {
-  set seen {}
-  while {1} {
-    file delete -force $build/reports/5_2_${mode}_drc.rpt
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $build/reports/5_2_${mode}_drc.rpt -drc_report_iter_step 10 \
-      -verbose 1} message]
-    set output [utl::redirectStringEnd]
-    utl::report [string map {"\{" "\{\{" "\}" "\}\}"} [string trimright $output]]
-    if {!$failed} {
-      break
-    }
-    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]
-        || "$inst_name/$pin_name" in $seen || [llength $seen] == 5} {
-      error $message
-    }
-    lappend seen $inst_name/$pin_name
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "post-route repair, $mode: no access point at $inst_name/$pin_name, net [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# the changed ones, or leave violations among the rerouted pins that its passes do not clear. A
+# second detailed_route in the same session inherits the first one's state (the repair record shows
+# it ending on the same violations even with every wire gone), so each route runs in an OpenROAD
+# session of its own (route_repaired.tcl): first the changed nets, and if that stops or leaves
+# violations, the whole design on the global routes, as the grade's repair does. The routing
+# session writes the stage's database.
+if {!$rerouted} {
+  if {![design_is_routed]} {
+    error "unrouted nets remain"
   }
+  write_db $target_db
+  return
 }
+set repaired $build/5_2_${mode}_repaired.odb
+write_db $repaired
+set route_script [file join [file dirname [info script]] route_repaired.tcl]
+set route_env [list ROUTE_FROM=$repaired ROUTE_TO=$target_db ROUTE_REPORT=$build/reports/5_2_${mode}_drc.rpt]
+if {[catch {exec env {*}$route_env ROUTE_WHOLE=0 openroad -no_init -no_splash -threads 8 -exit \
+    -log $build/logs/5_2_${mode}_route.log $route_script >@ stdout 2>@ stderr} message]} {
+  puts "post-route repair, $mode: the route of the changed nets did not finish clean ($message)"
+  exec env {*}$route_env ROUTE_WHOLE=1 openroad -no_init -no_splash -threads 8 -exit \
+    -log $build/logs/5_2_${mode}_whole.log $route_script >@ stdout 2>@ stderr
+}
+file delete $repaired
 
-# Where the router leaves violations (the grade's repair left 194 on its Vt-swapped and lost nets,
-# which 60 passes did not clear), every signal wire goes and the whole design is routed again on
-# the global routes.
-proc drc_count {report} {
-  if {![file exists $report]} {
-    error "the router wrote no violation report $report"
-  }
-  set handle [open $report]
-  set count [regexp -all {violation type:} [read $handle]]
-  close $handle
-  return $count
-}
-set report $build/reports/5_2_${mode}_drc.rpt
-if {$rerouted && [set violations [drc_count $report]]} {
-  set removed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
-  }
-  puts "post-route repair, $mode: $violations violations left, the wires of all $removed nets go and the router routes them again"
-  file delete -force $report
-  detailed_route -output_drc $report -drc_report_iter_step 10 -verbose 1
-  if {[set violations [drc_count $report]]} {
-    error "$violations routing violations remain, see $report"
-  }
-}
-if {![design_is_routed]} {
-  error "unrouted nets remain"
-}
-write_db $target_db
