@@ -298,6 +298,12 @@ repair steps on the same database, so the
 router carries state from one call to the next within a session, and only
 a route in a session of its own can be trusted.
 
+The same partial route in a session of its own (the derivative's script on
+the grade's database) stopped with DRT-1231 on the same pin, so the stop is
+not an effect of the session. The whole reroute in a fresh session then ran
+(19,964 and 4,848 violations after its first two passes); it had not ended
+when this record was written, and its result is open.
+
 What the derivative does (``compact/scripts/repair_postroute.tcl`` and
 ``route_repaired.tcl``). Its repair is revision A's with two changes to the
 routing. It routes the changed nets and every net that lost its wire in the
@@ -310,17 +316,20 @@ changed nothing else. A repair that swaps Vt or moves cells beside routed
 pins, as the grade's does, can still end in the whole reroute. Revision A's
 and the grade's scripts are unchanged.
 
-Second build of the repair stages
----------------------------------
+Later builds of the repair stages
+--------------------------------
 
-The repair script then gained the whole-reroute fallback and the capture of
-the router's messages (b558238), and ``make compact`` built the repair stages,
-the final stage, GDS and netlist again from the same routed database. The
-repair made the same change (three buffers, five nets routed, no violation
-left, so no fallback), and the new ``6_final.def`` equals the signed-off one
-byte for byte. The two GDS files have an empty XOR on every layer
-(``flow/scripts/gds_xor.py --expect-equal``: 0 layers differ), so the
-sign-off of ``compact-1`` stands for the committed scripts.
+The repair script changed twice after the signed-off build, and ``make
+compact`` built the repair stages, the final stage, GDS and netlist again
+from the same routed database each time: at b558238 (a whole-reroute
+fallback in the same session, since replaced) and with the routes in
+sessions of their own (the commit that adds this paragraph). Each repair
+made the same change (three buffers, five nets routed in a session of their
+own, 136, 136 and 0 violations in its passes, no fallback), and each new
+``6_final.def`` equals the signed-off one byte for byte. The GDS files have
+an empty XOR on every layer (``flow/scripts/gds_xor.py --expect-equal``: 0
+layers differ), so the sign-off of ``compact-1`` stands for the committed
+scripts.
 
 Hand-off
 --------

@@ -196,17 +196,16 @@ if {!$rerouted} {
     error "unrouted nets remain"
   }
   write_db $target_db
-  return
+} else {
+  set repaired $build/5_2_${mode}_repaired.odb
+  write_db $repaired
+  set route_script [file join [file dirname [info script]] route_repaired.tcl]
+  set route_env [list ROUTE_FROM=$repaired ROUTE_TO=$target_db ROUTE_REPORT=$build/reports/5_2_${mode}_drc.rpt]
+  if {[catch {exec env {*}$route_env ROUTE_WHOLE=0 openroad -no_init -no_splash -threads 8 -exit \
+      -log $build/logs/5_2_${mode}_route.log $route_script >@ stdout 2>@ stderr} message]} {
+    puts "post-route repair, $mode: the route of the changed nets did not finish clean ($message)"
+    exec env {*}$route_env ROUTE_WHOLE=1 openroad -no_init -no_splash -threads 8 -exit \
+      -log $build/logs/5_2_${mode}_whole.log $route_script >@ stdout 2>@ stderr
+  }
+  file delete $repaired
 }
-set repaired $build/5_2_${mode}_repaired.odb
-write_db $repaired
-set route_script [file join [file dirname [info script]] route_repaired.tcl]
-set route_env [list ROUTE_FROM=$repaired ROUTE_TO=$target_db ROUTE_REPORT=$build/reports/5_2_${mode}_drc.rpt]
-if {[catch {exec env {*}$route_env ROUTE_WHOLE=0 openroad -no_init -no_splash -threads 8 -exit \
-    -log $build/logs/5_2_${mode}_route.log $route_script >@ stdout 2>@ stderr} message]} {
-  puts "post-route repair, $mode: the route of the changed nets did not finish clean ($message)"
-  exec env {*}$route_env ROUTE_WHOLE=1 openroad -no_init -no_splash -threads 8 -exit \
-    -log $build/logs/5_2_${mode}_whole.log $route_script >@ stdout 2>@ stderr
-}
-file delete $repaired
-

@@ -29,7 +29,7 @@ levels from an empty `build/`, has not been run.
 | revision B (`dce_eco`) | A with far literals (CTRL bit 8) | 1.111 ns | as A | `release-1.2`, fba1b39 | SIGNOFF PASS, 28 checks | +6.7 ps | +5.0 ps | 2.49% | 179.16 mW |
 | revision A1 (`dce_a1`) | A with STATUS bit 3, ERROR, in metal only | 1.111 ns | as A | `release-1.2`, fba1b39 | SIGNOFF PASS, 28 checks | +13.5 ps | +5.1 ps | 2.49% | 179.15 mW |
 | 1 GHz grade (`dce_1ghz`) | A's, cycle for cycle | 1.000 ns | as A | `release-1.2`, fba1b39 | SIGNOFF PASS, 28 checks | +6.5 ps | +2.9 ps | 2.76% | 198.79 mW |
-| compact derivative (`dce_compact`) | A's, from A's netlist | 1.111 ns | 235.44 x 114.48 um, 26,953 um2 | `compact-1`, 7e121bd, same DEF at b558238 (working build) | SIGNOFF PASS, 29 checks | +26.2 ps | +7.0 ps | 1.99% | 178.69 mW |
+| compact derivative (`dce_compact`) | A's, from A's netlist | 1.111 ns | 235.44 x 114.48 um, 26,953 um2 | `compact-1`, 7e121bd, same DEF from the current scripts (working build) | SIGNOFF PASS, 29 checks | +26.2 ps | +7.0 ps | 1.99% | 178.69 mW |
 
 Power is sign-off's at TT on the bench workload. It adds the locked
 limits' SRAM estimates (66.0 mW for revision A, 73.4 mW for the grade) to
