@@ -300,9 +300,13 @@ a route in a session of its own can be trusted.
 
 The same partial route in a session of its own (the derivative's script on
 the grade's database) stopped with DRT-1231 on the same pin, so the stop is
-not an effect of the session. The whole reroute in a fresh session then ran
-(19,964 and 4,848 violations after its first two passes); it had not ended
-when this record was written, and its result is open.
+not an effect of the session. The whole reroute in a fresh session then
+cleared the design in six passes (19,964, 4,848, 4,284, 147, 2 and 0
+violations, 51 minutes, peak 20.5 GB), the same counts as the grade's own
+whole reroute in ``g1ghz-3``, and the stage wrote its database. So on the
+grade the derivative's script ends where the grade's does, after a partial
+route of about 20 minutes that cannot finish, which is why the grade's
+script stays as it is.
 
 What the derivative does (``compact/scripts/repair_postroute.tcl`` and
 ``route_repaired.tcl``). Its repair is revision A's with two changes to the
