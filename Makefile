@@ -51,39 +51,61 @@ CI_STEPS = model-check select-proof mutant-proof function g1ghz-select-proof g1g
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Whole sign-off from the committed files: revision A, then revision B and revision A1, every stage
-# and both ECOs, and beside them the 1 GHz grade's flow followed by the compact derivative's, each
-# of which needs revision A's database only for its sign-off's frozen start (the derivative also
-# copies revision A's netlist, built within the first minutes). Two flows at eight threads run at
-# any time, so no more than two detailed routes (about 20 GB each) share the machine's 48 GB. The
-# background lane logs to build/g1ghz.log and build/compact.log. The sign-off command and our own
-# checks run on revisions A, B and A1 while the lane goes on, then on the grade and the derivative.
+# Whole sign-off from the committed files. SIGNOFF_LEVELS lists the levels to build and sign off
+# (default: all five). Revision A's flow is always built, since every other level starts from its
+# routed database (its frozen start) or netlist. Lane 1 builds revision A, then revision B's and
+# revision A1's ECOs on its routed database; lane 2, in the background, builds the 1 GHz grade's
+# flow and then the compact derivative's (which copies revision A's netlist, built within the
+# first minutes). Two flows at eight threads run at any time, so no more than two detailed routes
+# (about 20 GB each) share the machine's 48 GB. Lane 2 logs to build/<level>.log. The sign-off
+# command and our own checks run on lane 1's levels while lane 2 goes on, then on lane 2's.
 # Every step runs, and make fails if any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The record of the run: build/signoff-steps.log (start and end of each make step in each lane)
+# and build/signoff-stages.csv (every tool process: start, end, peak memory; see
+# flow/scripts/stage_monitor.py, which prints it as a table).
 SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS ?= dce dce_eco dce_a1 dce_1ghz dce_compact
+signoff_has = $(filter $(1),$(SIGNOFF_LEVELS))
+SIGNOFF_LANE1 = final netlist $(if $(call signoff_has,dce_eco),eco-tree eco-vectors eco-revb) \
+  $(if $(call signoff_has,dce_a1),a1-tree a1-vectors eco-a1)
+SIGNOFF_LANE2 = $(if $(call signoff_has,dce_1ghz),g1ghz) $(if $(call signoff_has,dce_compact),compact)
 signoff:
+	$(if $(strip $(filter-out dce dce_eco dce_a1 dce_1ghz dce_compact,$(SIGNOFF_LEVELS))),\
+	  $(error SIGNOFF_LEVELS: unknown level $(filter-out dce dce_eco dce_a1 dce_1ghz dce_compact,$(SIGNOFF_LEVELS))))
 	status=0; \
 	mkdir -p build; \
-	rm -f build/g1ghz.status build/compact.status; \
-	{ $(MAKE) --no-print-directory g1ghz > build/g1ghz.log 2>&1; echo $$? > build/g1ghz.status; \
-	  $(MAKE) --no-print-directory compact > build/compact.log 2>&1; echo $$? > build/compact.status; } & lane=$$!; \
-	$(MAKE) --no-print-directory final netlist eco-tree eco-vectors eco-revb a1-tree a1-vectors eco-a1 || status=1; \
-	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) run signoff/dce_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_BUILD)/6_eco.v CHECK_ODB=$(ECO_BUILD)/6_eco.odb \
-	  CHECK_BUILD=build/checks_eco CHECK_LOCATE="u_regs.far_literals u_select/far_block" || status=1; \
-	$(SIGNOFF) run signoff/dce_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(A1_BUILD)/6_a1.v CHECK_ODB=$(A1_BUILD)/6_a1.odb \
-	  CHECK_BUILD=build/checks_a1 CHECK_LOCATE=spare_flop_core0 || status=1; \
+	step() { local n=$$1 rc; shift; echo "$$(date -u +%FT%T) lane$$n start $$*" >> build/signoff-steps.log; \
+	  "$$@"; rc=$$?; echo "$$(date -u +%FT%T) lane$$n end $$* rc=$$rc" >> build/signoff-steps.log; return $$rc; }; \
+	echo "$$(date -u +%FT%T) levels $(strip $(SIGNOFF_LEVELS)) at $$(git rev-parse HEAD)" >> build/signoff-steps.log; \
+	$(PYTHON) flow/scripts/stage_monitor.py watch --root . --ancestor $$$$ --out build/signoff-stages.csv & monitor=$$!; \
+	rm -f $(foreach l,$(SIGNOFF_LANE2),build/$(l).status); \
+	{ for level in $(SIGNOFF_LANE2); do \
+	    step 2 $(MAKE) --no-print-directory $$level > build/$$level.log 2>&1; echo $$? > build/$$level.status; \
+	  done; } & lane=$$!; \
+	for target in $(SIGNOFF_LANE1); do step 1 $(MAKE) --no-print-directory $$target || status=1; done; \
+	step 1 $(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	step 1 $(MAKE) --no-print-directory own-checks || status=1; \
+	$(if $(call signoff_has,dce_eco),\
+	step 1 $(SIGNOFF) run signoff/dce_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	step 1 $(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_BUILD)/6_eco.v CHECK_ODB=$(ECO_BUILD)/6_eco.odb \
+	  CHECK_BUILD=build/checks_eco CHECK_LOCATE="u_regs.far_literals u_select/far_block" || status=1;) \
+	$(if $(call signoff_has,dce_a1),\
+	step 1 $(SIGNOFF) run signoff/dce_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	step 1 $(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(A1_BUILD)/6_a1.v CHECK_ODB=$(A1_BUILD)/6_a1.odb \
+	  CHECK_BUILD=build/checks_a1 CHECK_LOCATE=spare_flop_core0 || status=1;) \
 	wait $$lane; \
-	for level in g1ghz compact; do \
+	for level in $(SIGNOFF_LANE2); do \
 	  test "$$(cat build/$$level.status 2>/dev/null)" = 0 \
 	    || { echo "the $$level flow failed, see build/$$level.log"; tail -20 build/$$level.log; status=1; }; \
 	done; \
-	$(SIGNOFF) run signoff/dce_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
-	$(SIGNOFF) run signoff/dce_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-compact || status=1; \
+	$(if $(call signoff_has,dce_1ghz),\
+	step 2 $(SIGNOFF) run signoff/dce_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	step 2 $(MAKE) --no-print-directory own-checks-1ghz || status=1;) \
+	$(if $(call signoff_has,dce_compact),\
+	step 2 $(SIGNOFF) run signoff/dce_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	step 2 $(MAKE) --no-print-directory own-checks-compact || status=1;) \
+	kill $$monitor; wait $$monitor; \
+	echo "$$(date -u +%FT%T) make signoff status=$$status" >> build/signoff-steps.log; \
 	exit $$status
 
 # Layout picture for the README (needs xvfb-run and ImageMagick, from Debian's xvfb and imagemagick).
