@@ -13,6 +13,7 @@ include eco/eco_flow.mk
 include eco/eco_a1.mk
 include grade/grade.mk
 include compact/compact.mk
+include lp/lp.mk
 include signoff/scripts/checks.mk
 
 RTL = rtl/dce_pkg.sv $(filter-out rtl/dce_pkg.sv,$(sort $(wildcard rtl/*.sv)))

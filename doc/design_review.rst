@@ -495,3 +495,62 @@ ratio between 1.5:1 and 2:1. The outcomes are in ``runs/compact.rst``.
        overflow, setup at or above 0 ps and hold met at FF.
      - the global-route figures that each routed run started from, in its
        record (``compact-1``: zero overflow, setup +21.2 ps, hold +15.0 ps)
+
+Low-power revision
+------------------
+
+The rows below concern the low-power revision ``dce_lp`` (specification,
+*Low-power revision*). They were worked through the macro views, the kit's
+Liberty, the flow's clock hookup and release 1.2's sign-off power run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome or fix
+     - Covered by
+   * - L1
+     - A gate on a macro clock pin drives 25 fF and its wire. ICGx1, the
+       cell behind ``clock_gate``, gives 427 to 498 ps of slew at SS on 5
+       to 10 fF of wire, against the kit's 320 ps. Any gate between the
+       tap and the pin also adds its delay to the macro's clock and takes
+       back the early clock that the macros' inputs need for hold.
+     - high
+     - Each clock pin gets its own ICGx4_ASAP7_75t_L beside the pin,
+       behind the macro's hookup buffer: 54 to 67 ps with 79 to 106 ps of
+       slew at SS. The buffer's tap moves up the register tree by the
+       gate's delay less what the buffer gains on its lighter load (37 to
+       49 ps on a RAM, 23 to 35 ps on a register file), so that each macro
+       keeps its clock arrival.
+     - clock-pin slew at SS in the revision's sign-off; the trial's path
+       classes at global route beside revision A's, the macro-to-compare
+       paths first
+   * - L2
+     - The gate samples its enable one gate delay before the macro's
+       clock, with 54.6 ps of setup where the macro needs 50 ps, so every
+       enable loses about 68 ps at SS. The hash read enable, the tightest
+       with 153.8 ps in revision A, keeps about 86 ps, and an enable with
+       more logic behind its register at the trial could miss.
+     - high
+     - Each gate takes exactly its port's enable. The hash write gates
+       take a register per bank that equals the bank's write enable at
+       every edge, so their enable path is a register and one wire.
+     - setup on every gate enable in the revision's sign-off; the trial's
+       enable path classes; the duty table (``make lp-duty``) and the
+       signed-off power against the goal of 140 mW
+   * - L3
+     - The revision adds a whole flow and a sign-off to the release run,
+       which must finish within six hours and whose detailed routes share
+       the machine's memory. Split over two runs, each run builds its own
+       revision A, and the two could differ.
+     - medium
+     - The release is planned from release 1.3's stage times and route
+       memory. If one run does not fit six hours, two runs are made, each
+       building revision A, and the second run's revision A is shown equal
+       to the first's before its levels are signed off.
+     - release 1.3's step log and stage table (start, end and peak memory
+       of every tool process); the comparison of the second run's
+       revision A with the first's

@@ -855,6 +855,39 @@ pin tables). What differs:
   against ``release-1.2``), all estimates like revision A's;
 - the netlists, parasitics and layout.
 
+Low-power revision
+------------------
+
+The low-power revision ``dce_lp`` (specification, *Low-power revision*) drops
+into revision A's place. Its abstract has revision A's outline, pins, pin
+order and supply pins, and it is timed exactly as revision A: the same
+clocks, port budgets, reset lengths and modes. Its sign-off keeps the ports,
+pins, pin order and outline against revision A's routed database. Inside it
+is a block of its own, built by the whole flow from a patched copy of the
+tree, so its trees, wires and Liberty numbers are its own. Revisions B and
+A1 are changes of revision A and do not apply to it.
+
+The saving rests on the macro views. Their Liberty charges 1.345 pJ to a
+clock pin on every edge whether the port is enabled or not, 2.42 mW a pin at
+900 MHz and 96.85 mW on the 40 pins, and the revision gates each pin to its
+port's duty (20.6% on average on the bench's workload). That gives an
+expected 102.0 mW against revision A's 179.2 mW at TT. A compiled SRAM that
+gates its own clock when it is deselected spends little on idle cycles
+already, so with such macros revision A takes less and the saving would
+not show in full. The chip's power budget for this block should wait for
+the figures below, read again with the real views.
+
+The figures to read again with the real macro views:
+
+* the internal energy per clock edge of each macro clock pin, enabled and
+  disabled (1.345 pJ in every view here), and the clock pins' capacitance
+  (25 fF), which sizes the gates;
+* each port's duty on the chip's own traffic (8 to 37% per pin on the
+  bench's workload, in the specification's table);
+* the expected power (``make lp-duty`` on revision A's sign-off run) and the
+  revision's signed-off power (``make lp-duty`` on the revision's own run),
+  beside revision A's from the same workload.
+
 Views
 -----
 

@@ -882,3 +882,313 @@ come out near revision A's 2.49%. The same estimate on both placed databases
 (``make compact-ir-estimate``, estimated cell power and the SRAM estimates,
 every M7 strap a source) gives 2.00% on the derivative against 2.49% on
 revision A, since the shorter straps feed the same current.
+
+Low-power revision
+~~~~~~~~~~~~~~~~~~
+
+The low-power revision ``dce_lp`` is revision A with a clock gate in front of
+each of the 40 macro clock pins. Its function at every port, cycle for cycle,
+its clocks, modes, constraints, outline, pins and supply pins are revision
+A's. Each gate is opened by exactly the enable of the port it clocks, so a
+macro sees a clock edge only in a cycle in which that port reads or writes.
+The goal is at most 140 mW at TT on the bench's workload, with revision A's
+SRAM estimates, against revision A's 179.2 mW.
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2's sign-off power run of revision A splits as follows (``make
+lp-duty`` on that run's power folder):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - mW
+     - Share
+   * - standard cells, internal and switching
+     - 12.37
+     - 6.9%
+   * - clock gates of the logic (25 ICG cells)
+     - 0.02
+     - 0.0%
+   * - macro clock hookup buffers (24 BUFx8)
+     - 0.53
+     - 0.3%
+   * - macro views, internal power on the clock pins
+     - 96.85
+     - 54.1%
+   * - macro views, other pins and their output nets
+     - 0.27
+     - 0.1%
+   * - leakage, cells (0.03) and macro views (3.09)
+     - 3.12
+     - 1.7%
+   * - SRAM estimates, added per instance
+     - 66.00
+     - 36.8%
+   * - total
+     - 179.15
+     -
+
+Every macro view charges 1.345 pJ of internal energy to a clock pin on each
+edge, rising and falling, whether or not the port is enabled. At 900 MHz a
+clock pin therefore costs 2.42 mW, and the 16 register files (two clock pins
+each) and 8 RAMs (one each) spend 96.85 mW on their 40 clock pins, more than
+half of the block. The SRAM estimates do not follow the clock, and the rest
+of the macro views is small, so the clock pins are the part that gating can
+take away.
+
+Gates and enables
+^^^^^^^^^^^^^^^^^
+
+Each clock pin has a gate of its own, opened by that port's enable. The duty
+below is the share of the workload's core_clk cycles in which the enable is
+high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 42 12
+
+   * - Clock pin
+     - Gate enable
+     - Duty of instances 0 to 7 (%)
+     - Mean (%)
+   * - hash bank ``rclk``
+     - ``re``
+     - 31.4, 18.8, 19.1, 19.9, 17.9, 19.5, 19.9, 19.4
+     - 20.7
+   * - hash bank ``wclk``
+     - a register per bank, equal to ``we`` at every edge
+     - 31.9, 19.3, 19.6, 20.4, 18.4, 20.1, 20.4, 20.0
+     - 21.3
+   * - history bank ``rclk``
+     - ``re``
+     - 26.1, 27.4, 28.1, 26.7, 25.8, 26.9, 27.6, 26.7
+     - 26.9
+   * - history bank ``wclk``
+     - ``we``
+     - 10.6 in every bank
+     - 10.6
+   * - literal table ``clk``
+     - ``ce``
+     - 37.0, 36.0, 36.8, 37.1
+     - 36.7
+   * - slot memory ``clk``
+     - ``ce``
+     - raw 12.7 and 10.6, compressed 10.6 and 8.2 (slots 0 and 1)
+     - 10.5
+   * - all 40 pins
+     -
+     -
+     - 20.6
+
+The duties come from the activity that release 1.2's power run annotated:
+the simulation of the routed netlist on ``+test=workload``, 24,225 core_clk
+cycles at 1.111 ns, which gives every pin the share of time it is high. In
+that zero-delay simulation the enables change only at core_clk edges, so the
+share of time equals the share of cycles. ``make lp-duty`` prints the table
+per instance.
+
+Expected power
+^^^^^^^^^^^^^^
+
+A gated clock pin toggles only in the cycles in which its gate is open, so
+it costs its duty times 2.42 mW. The hookup buffers stay in front of the
+gates (*Clock hookup* below) and now drive the gates' clock inputs instead
+of the macro pins. From release 1.2's run (``make lp-duty``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Part
+     - mW
+   * - revision A, release 1.2
+     - 179.15
+   * - less the clock pins at every edge
+     - -96.85
+   * - the clock pins at their duty
+     - 19.97
+   * - less the hookup nets to the macro pins
+     - -0.44
+   * - the hookup nets to the gates' clock inputs (40 x 2.3 fF)
+     - 0.05
+   * - 40 gates, ICGx4_ASAP7_75t_L at TT: internal 0.05, gated nets 0.09
+     - 0.14
+   * - expected
+     - 102.0
+
+The gates' figure comes from the ICG's TT Liberty: its internal energy per
+cycle, open and closed, weighted by the duty, the switching of its 25.6 fF
+net at the duty, and its leakage. OpenSTA gives 0.13 mW for the same 40
+gates and activities. The estimate leaves out the eight hash write
+registers and the enable wires to the gates. The expected 102.0 mW is
+38 mW under the goal and below the plan's 120 to 135 mW, which would need a
+mean duty of 39 to 55%, where the workload gives 20.6%. The signed-off
+figure comes from the revision's own sign-off run. On that run ``make
+lp-duty`` fails unless every gated pin is clocked in its enable's share of
+cycles, within 0.1%.
+
+Gate sizing
+^^^^^^^^^^^
+
+Each gate drives exactly one macro clock pin, 25 fF in every macro view,
+plus its wire. Delay (to the rising output, the macros' active edge) and
+slew (the worse of rise and fall) at SS from the kit's Liberty, with 55 ps
+of slew at the gate's clock input, the slowest tap of revision A's hookup at
+SS (``make lp-gate-budget``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Gate
+     - Delay, 5 fF (ps)
+     - Delay, 10 fF (ps)
+     - Slew, 5 fF (ps)
+     - Slew, 10 fF (ps)
+   * - ICGx1_ASAP7_75t_R
+     - 218
+     - 250
+     - 427
+     - 498
+   * - ICGx2_ASAP7_75t_R
+     - 127
+     - 143
+     - 217
+     - 252
+   * - ICGx3_ASAP7_75t_R
+     - 100
+     - 111
+     - 148
+     - 171
+   * - ICGx4_ASAP7_75t_R
+     - 88
+     - 96
+     - 113
+     - 131
+   * - ICGx5_ASAP7_75t_R
+     - 82
+     - 89
+     - 94
+     - 108
+   * - ICGx1_ASAP7_75t_L
+     - 170
+     - 195
+     - 348
+     - 406
+   * - ICGx2_ASAP7_75t_L
+     - 98
+     - 111
+     - 177
+     - 206
+   * - ICGx3_ASAP7_75t_L
+     - 76
+     - 85
+     - 121
+     - 140
+   * - ICGx4_ASAP7_75t_L
+     - 67
+     - 73
+     - 92
+     - 107
+   * - ICGx5_ASAP7_75t_L
+     - 63
+     - 68
+     - 77
+     - 89
+   * - ICGx1_ASAP7_75t_R and BUFx8_ASAP7_75t_L
+     - 87
+     - 91
+     - 53
+     - 60
+
+We take ICGx4_ASAP7_75t_L for all 40 gates. ICGx1, the cell behind
+``clock_gate``, cannot drive a macro clock pin: its slew is 427 to 498 ps
+against the kit's limit of 320 ps, and still 365 ps with the 0.6 fF of wire
+of a gate beside the pin. ICGx4_ASAP7_75t_L keeps the slew at 92 to 107 ps,
+a third of the limit and well under the macro views' own 0.227 ns (in their
+20 to 80% thresholds, 303 ps in the kit's 10 to 90%). ICGx4_ASAP7_75t_R is
+21 to 22 ps slower, and every RVT gate needs 79 ps of enable setup where
+the LVT ones need 58 ps. ICGx1 with revision A's BUFx8 behind it is 17 to
+21 ps slower and puts two cells on every pin, and ICGx5_ASAP7_75t_L gains
+only 4 to 6 ps. LVT is the clock tree's own flavour (the tree builder uses
+BUFx4, BUFx8 and BUFx12f in LVT), and the 40 gates leak 0.18 uW at TT.
+The flow keeps every ICG cell out of repair, so the size is set when the
+hookup places the gates (the wrappers' ``clock_gate`` instances, swapped to
+ICGx4_ASAP7_75t_L), while the logic's gates stay ICGx1_ASAP7_75t_R.
+
+Behind the hookup buffer, whose output slew is 15 to 18 ps, the same gate
+takes 54 to 67 ps and gives 79 to 106 ps of slew (0.6 to 10 fF). At TT it
+takes 42 to 50 ps with 52 to 69 ps of slew at 40 ps of input slew. At the
+macro pin, timing reports give the slew in the macro view's 20 to 80%
+thresholds, three quarters of these figures.
+
+Enable budget
+^^^^^^^^^^^^^
+
+The gate samples its enable at its own clock pin, which sees the clock one
+gate delay before the macro does, and it needs 54.6 ps of setup from ENA to
+CLK at SS (65 ps of enable slew, 18 ps of clock slew behind the hookup
+buffer) where the macro needs 50 ps. Against revision A's enable pin at the
+macro, a gate's enable therefore loses the gate's delay on the early
+capture clock (0.95 x 66.8 ps at 10 fF) and 4.6 ps of setup, 68 ps in all.
+Revision A's worst enable slacks come from release 1.2's routed database
+and SS parasitics, timed again in OpenSTA with the functional constraints
+and sign-off's SS libraries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Enable
+     - Revision A, at the macro pin (ps)
+     - Expected at the gate (ps)
+   * - hash read, ``re``
+     - 153.8
+     - 86
+   * - literal tables, ``ce``
+     - 181.4
+     - 113
+   * - history read, ``re``
+     - 242.0
+     - 174
+   * - slot memories, ``ce``
+     - 440.0
+     - 372
+   * - history write, ``we``
+     - 532.6
+     - 464
+   * - hash write, register per bank
+     - 442.0 (``we``)
+     - register to gate
+
+The hash write gates take their enable straight from a register per bank,
+so their path starts at a flop. The slacks at the gates are measured at the
+trial.
+
+Clock hookup
+^^^^^^^^^^^^
+
+The flow's hookup first connects each macro as in revision A: a BUFx8 beside
+the macro's clock pins, fed from the register tree's tap that gives the
+macro the early clock its inputs need for hold (*Clock trees*). The gates
+then stand where the macro pins met that buffer: each gate beside its pin,
+its clock input on the buffer's net, so a register file's buffer drives two
+gates and a RAM's one. The gates are clock-tree cells, kept off the tree
+builder like the macro pins in revision A, and their output nets are clock
+nets.
+
+Since the gate now lies between the buffer and the pin, the buffer's tap
+moves up the tree by the gate's delay, so that each macro keeps its clock
+arrival, less what the buffer gains on its lighter load (2.1 fF gate inputs
+instead of 25 fF pins). At SS, with 55 ps at the tap, buffer and gate
+together take 37 to 49 ps longer than revision A's buffer alone on a RAM
+and 23 to 35 ps longer on a register file (0.6 to 10 fF on the gated net),
+where revision A's buffer takes 53 ps on one pin and 69 ps on two (``make
+lp-gate-budget``). The taps move up by these amounts. In release 1.2's
+database, timed again as above, the buffers took 46 to 52 ps and 61 to
+69 ps at their own taps (24 to 55 ps of slew), with sign-off's derates. The
+moves and the macros' clock arrivals are measured at the trial.

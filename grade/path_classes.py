@@ -16,6 +16,7 @@ import sys
 
 BUFFER = re.compile(r"^(BUF|INV|HB\d)")
 MACRO = re.compile(r"^fake(ram|regfile)")
+GATE = re.compile(r"^ICG")
 
 
 def unit_of(name):
@@ -43,6 +44,8 @@ def kind_of(point):
         return "port"
     if MACRO.match(point["cell"]):
         return "macro"
+    if GATE.match(point["cell"]):
+        return "gate"
     return "flop"
 
 
