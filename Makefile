@@ -45,7 +45,7 @@ function:
 early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_place.odb
 
-CI_STEPS = model-check select-proof mutant-proof function g1ghz-select-proof g1ghz-ci compact-ci check-port-paths place \
+CI_STEPS = model-check select-proof mutant-proof function g1ghz-select-proof g1ghz-ci compact-ci lp-ci check-port-paths place \
   check-floorplan early
 
 # Each step stops make on a failure, so reaching the summary means all passed.

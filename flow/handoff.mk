@@ -174,3 +174,18 @@ handoff-compare-compact: handoff-a handoff-compact
 	  > $(HANDOFF_WORK)/compare_A_C_pins.txt || { cat $(HANDOFF_WORK)/compare_A_C_pins.txt; exit 1; }
 	$(PYTHON) $(FLOW_SCRIPTS)/views_compare.py $(HANDOFF_OUT)/A $(HANDOFF_OUT)/C > $(HANDOFF_WORK)/compare_A_C.txt
 	cat $(HANDOFF_WORK)/compare_A_C_pins.txt $(HANDOFF_WORK)/compare_A_C.txt
+
+# Each level's views against the same level's from another build (REPEAT_FROM, its handoff folder),
+# as a release is checked against the working build. Every view must repeat (views_repeat.py).
+#   make handoff-repeat REPEAT_FROM=/path/to/build/handoff [REPEAT_LEVELS="A B A1 G1 C"]
+REPEAT_LEVELS ?= A B A1 G1 C
+.PHONY: handoff-repeat
+handoff-repeat:
+	@test -n "$(REPEAT_FROM)" || { echo "handoff-repeat: set REPEAT_FROM to the other build's handoff folder"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)
+	@status=0; for level in $(REPEAT_LEVELS); do \
+	  echo "handoff-repeat $$level: $(HANDOFF_OUT)/$$level against $(REPEAT_FROM)/$$level"; \
+	  $(PYTHON) $(FLOW_SCRIPTS)/views_repeat.py $(HANDOFF_OUT)/$$level $(REPEAT_FROM)/$$level \
+	    > $(HANDOFF_WORK)/repeat_$$level.txt 2>&1 || status=1; \
+	  cat $(HANDOFF_WORK)/repeat_$$level.txt; \
+	done; exit $$status

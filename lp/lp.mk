@@ -82,3 +82,42 @@ lp-duty:
 # Clock gate options on one macro clock pin at SS, from the kit's Liberty
 lp-gate-budget:
 	$(PYTHON) lp/gate_budget.py
+
+# Gated memory wrappers against revision A's (Gated memory wrapper proofs): the proofs, then the bad
+# harnesses that must each end in a counterexample on the read data. Every sby task runs on its own
+# at two jobs, and a task that ends in any other state (error, time-out, undecided) fails the target.
+LP_FORMAL = build/lp_formal
+LP_WRAPPERS = regfile_128x64 regfile_64x64 ram_256x32 ram_256x128
+LP_FORMAL_SBY = LP_TREE=$(abspath $(LP_TREE)) sby -f -j 2 --prefix $(LP_FORMAL)/wrapper lp/formal/wrapper_proof.sby
+
+# $(1) target, $(2) sby tasks, $(3) status and $(4) log line each task must give, $(5) verb
+define lp_formal_run
+	@mkdir -p $(LP_FORMAL)
+	@good=0; bad=0; \
+	for task in $(2); do \
+	  start=$$(date +%s); \
+	  $(LP_FORMAL_SBY) $$task > $(LP_FORMAL)/$$task.log 2>&1; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  status=$$(cut -d' ' -f1 $(LP_FORMAL)/wrapper_$$task/status 2>/dev/null); \
+	  if [ "$$status" = $(3) ] && grep -q '$(4)' $(LP_FORMAL)/$$task.log; then good=$$((good + 1)); \
+	  else bad=$$((bad + 1)); fi; \
+	  echo "$(1): $$task ended $${status:-without a status} in $$seconds s"; \
+	done; \
+	echo "$(1): $$good of $$((good + bad)) $(5)"; \
+	[ $$bad -eq 0 ]
+endef
+
+.PHONY: lp-wrapper-proof lp-wrapper-proof-negative
+
+lp-wrapper-proof: lp-tree
+	$(call lp_formal_run,$@,$(foreach wrapper,$(LP_WRAPPERS),$(wrapper)_proof $(wrapper)_tied),PASS,successful proof by k-induction,proven)
+
+lp-wrapper-proof-negative: lp-tree
+	$(call lp_formal_run,$@,$(foreach wrapper,$(LP_WRAPPERS),$(wrapper)_read_miss $(wrapper)_write_miss),FAIL,Assert failed in [a-z_]*: u_checks.read_data_equal,refuted)
+
+# What CI runs of the revision: the lock and design groups on its tree, the wrapper proofs and their
+# bad harnesses, and the wrapper assertion on a bad tree
+.PHONY: lp-ci
+lp-ci: lp-tree
+	$(SIGNOFF) run signoff/dce_lp.toml -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/lp_ci
+	$(MAKE) --no-print-directory lp-wrapper-proof lp-wrapper-proof-negative lp-assert-negative

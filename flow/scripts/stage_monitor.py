@@ -9,8 +9,8 @@ Usage:
       (the kernel's VmHWM, the process's own high-water mark, so it is exact and not sampled),
       the build folder (lane: FLOW_BUILD in its environment, else the first build/ path on
       its command line, relative to DIR) and the stage (the -log file, else the script).
-  stage_monitor.py table FILE [--min-gb G]
-      Print the rows as a reStructuredText list table, in start order.
+  stage_monitor.py table FILE [--min-gb G] [--skip TEXT]
+      Print the rows as a reStructuredText table, in start order.
 
 Start and end are exact to the period; the peak is exact.
 """
@@ -155,6 +155,15 @@ def watch(args):
     out.close()
 
 
+def short_stage(row):
+    stage = row["stage"] or row["tool"]
+    if row["lane"] and stage.startswith(row["lane"] + "/logs/"):
+        stage = stage[len(row["lane"] + "/logs/"):].removesuffix(".log")
+    if "/flow/scripts/" in stage:
+        stage = "ORFS " + os.path.basename(stage)
+    return stage
+
+
 def table(args):
     with open(args.file) as f:
         rows = list(csv.DictReader(f))
@@ -165,13 +174,14 @@ def table(args):
             if key not in r or r[key] is None:
                 sys.exit(f"stage_monitor: row without {key}: {r}")
     rows.sort(key=lambda r: (r["start"], int(r["pid"])))
+    if args.skip:
+        rows = [r for r in rows if args.skip not in r["stage"]]
     rows = [r for r in rows if float(r["peak_gb"]) >= args.min_gb or r["tool"] == "signoff"]
-    print(".. list-table::\n   :header-rows: 1\n")
-    print("   * - Lane\n     - Stage\n     - Start (UTC)\n     - End\n     - Minutes\n     - Peak GB")
+    print(".. csv-table::")
+    print('   :header: "Lane", "Stage", "Start (UTC)", "End", "Minutes", "Peak GB"\n')
     for r in rows:
-        print(f"   * - {r['lane'] or '-'}\n     - {r['stage'] or r['tool']}\n"
-              f"     - {r['start'][11:]}\n     - {r['end'][11:]}\n"
-              f"     - {int(r['seconds']) / 60:.1f}\n     - {r['peak_gb']}")
+        print(f'   "{r["lane"] or "-"}", "{short_stage(r)}", {r["start"][11:]}, {r["end"][11:]}, '
+              f'{int(r["seconds"]) / 60:.1f}, {r["peak_gb"]}')
 
 
 def main():
@@ -185,6 +195,7 @@ def main():
     t = sub.add_parser("table")
     t.add_argument("file")
     t.add_argument("--min-gb", type=float, default=0.0)
+    t.add_argument("--skip", default="", help="leave out rows whose stage contains this text")
     args = p.parse_args()
     watch(args) if args.cmd == "watch" else table(args)
 

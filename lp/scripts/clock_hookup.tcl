@@ -30,8 +30,11 @@ foreach {macro buffer clock_names x y} $macro_buffers {
 estimate_parasitics -placement
 
 # Each buffer then moves up the tree by its gates' delay, to the tap that brings the macro's
-# early arrival back nearest to revision A's hookup, as far as setup at its inputs allows.
-set gate_reach 120.0
+# early arrival back nearest to revision A's hookup, as far as setup at its inputs allows. The
+# reach is revision A's. At 120 um (trial lp-1) the placement estimate underrated the long clock
+# wires, and at global route the macros came 80 ps late and hold at the history banks' inputs
+# missed.
+set gate_reach $reach
 set moves {}
 foreach {macro buffer clock_names x y} $macro_buffers {
   set name [$macro getName]
