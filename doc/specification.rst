@@ -1166,8 +1166,9 @@ and sign-off's SS libraries:
      - register to gate
 
 The hash write gates take their enable straight from a register per bank,
-so their path starts at a flop. The slacks at the gates are measured at the
-trial.
+so their path starts at a flop. At the trial's global route (``lp-2``) every
+gate enable kept at least 73 ps at SS (history read), the literal tables
+92 ps and the hash read gates 121 ps, and the write flags about 800 ps.
 
 Clock hookup
 ^^^^^^^^^^^^
@@ -1190,5 +1191,14 @@ and 23 to 35 ps longer on a register file (0.6 to 10 fF on the gated net),
 where revision A's buffer takes 53 ps on one pin and 69 ps on two (``make
 lp-gate-budget``). The taps move up by these amounts. In release 1.2's
 database, timed again as above, the buffers took 46 to 52 ps and 61 to
-69 ps at their own taps (24 to 55 ps of slew), with sign-off's derates. The
-moves and the macros' clock arrivals are measured at the trial.
+69 ps at their own taps (24 to 55 ps of slew), with sign-off's derates.
+
+The hookup looks for the new tap within revision A's reach of 60 um. A
+tap further away gives a clock wire that the clock-tree stage's placement
+estimate takes as short: with a reach of 120 um (trial ``lp-1``) the
+macros came up to 131 ps later than revision A's at global route, and hold
+at a history bank's read address missed. With 60 um (``lp-2``) not every
+buffer finds a tap early enough, and at global route the macros' clocks
+arrive up to 30 ps later than revision A's at the hash banks, up to 62 ps
+at the literal tables and up to 77 ps at the history banks, with 62 to 66
+ps of slew at SS on every gated pin.

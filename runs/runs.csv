@@ -26,3 +26,6 @@ g1ghz-3,2026-12-25,c1a4af7,grade: release-1.2a's database through functional rep
 release-1.2,2026-12-25,fba1b39,one make signoff from an empty build/ in a fresh clone: revisions A / B / A1 and the 1 GHz grade (SIGNOFF PASS each; figures of revision A),6,39424,5230,49.7,13.5,0.0,5.1,0,0,release-1.2.rst
 compact-1,2026-12-26,b380f0f,"compact derivative, first cut: floorplan to global route at the target outline (die 26,953 um2)",6,39074,5170,64.7,21.2,0.0,15.0,0,,compact.rst
 compact-1,2026-12-26,7e121bd,"compact derivative to GDS: route, repair (5 nets rerouted), final; sign-off SIGNOFF PASS dce_compact (29 checks); repair stages rebuilt at b558238 with the same DEF",6,39077,5171,64.7,26.2,0.0,7.0,0,0,compact.rst
+release-1.3a,2026-12-26,af739ff,"first run of release 1.3, make signoff SIGNOFF_LEVELS=""dce dce_eco dce_a1 dce_1ghz"" from an empty build/ in a fresh clone: revisions A / B / A1 and the 1 GHz grade (SIGNOFF PASS each, DEFs equal release-1.2's; figures of revision A)",6,39424,5230,49.7,13.5,0.0,5.1,0,0,release-1.3.rst
+lp-1,2026-12-26,24d2fd9,"low-power revision, trial to global route, gate hookup reach 120 um",6,,,,10.0,0.0,-0.2,0,,lp.rst
+lp-2,2026-12-26,bba87c0,"low-power revision, trial to global route, gate hookup reach 60 um",6,40516,5346,50.1,12.5,0.0,3.0,0,,lp.rst

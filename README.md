@@ -11,39 +11,42 @@ after its last input beat, compressed or raw. It is built in ASAP7 at
 
 ## Levels
 
-Release 1.2 is declared. Its figures come from run `release-1.2`, one
-`make signoff SIGNOFF_FLAGS=--record` from an empty `build/` in a fresh
-clone at fba1b39, which signed off all four built levels
-(`runs/release-1.2.rst`). The `runs/signoff.csv` that the run rewrote equals
-the committed file. The commits after fba1b39 add records and the compact
-derivative `dce_compact`, which is signed off in the working build (run
-`compact-1`, `runs/compact.rst`) but not yet in a release run. They leave
-the inputs of the four released levels' builds and sign-offs as they were,
-except that the own checks' utilization band became a parameter with the
-same default (45 to 55%). Release 1.3, one `make signoff` of all five
-levels from an empty `build/`, has not been run.
+Release 1.2 is declared (`runs/release-1.2.rst`). Release 1.3 is made from
+two runs of `make signoff SIGNOFF_FLAGS=--record`, each from an empty
+`build/` in a fresh clone of af739ff (`runs/release-1.3.rst`). The first,
+`release-1.3a`, signed off revisions A, B and A1 and the 1 GHz grade, each
+with the same DEF as release 1.2, and its rewritten `runs/signoff.csv`
+equals the committed file. The second, `release-1.3b` (revision A and the
+compact derivative), has not been run, so release 1.3 is not declared yet
+and the derivative's figures are still those of `compact-1` in the working
+build. The low-power revision `dce_lp` has its RTL, bench results, proofs
+and a trial through global route (`runs/lp.rst`), and is not yet routed in
+detail or signed off.
 
 | Level | Function | core_clk | Die | Run, commit | Sign-off | Setup (SS) | Hold (FF) | IR drop (estimate) | Power (estimate) |
 |---|---|---|---|---|---|---|---|---|---|
-| revision A (`dce`) | the encoder | 1.111 ns | 261.36 x 133.92 um, 35,001 um2 | `release-1.2`, fba1b39 | SIGNOFF PASS, 27 checks | +13.5 ps | +5.1 ps | 2.49% | 179.15 mW |
-| revision B (`dce_eco`) | A with far literals (CTRL bit 8) | 1.111 ns | as A | `release-1.2`, fba1b39 | SIGNOFF PASS, 28 checks | +6.7 ps | +5.0 ps | 2.49% | 179.16 mW |
-| revision A1 (`dce_a1`) | A with STATUS bit 3, ERROR, in metal only | 1.111 ns | as A | `release-1.2`, fba1b39 | SIGNOFF PASS, 28 checks | +13.5 ps | +5.1 ps | 2.49% | 179.15 mW |
-| 1 GHz grade (`dce_1ghz`) | A's, cycle for cycle | 1.000 ns | as A | `release-1.2`, fba1b39 | SIGNOFF PASS, 28 checks | +6.5 ps | +2.9 ps | 2.76% | 198.79 mW |
+| revision A (`dce`) | the encoder | 1.111 ns | 261.36 x 133.92 um, 35,001 um2 | `release-1.3a`, af739ff | SIGNOFF PASS, 27 checks | +13.5 ps | +5.1 ps | 2.49% | 179.15 mW |
+| revision B (`dce_eco`) | A with far literals (CTRL bit 8) | 1.111 ns | as A | `release-1.3a`, af739ff | SIGNOFF PASS, 28 checks | +6.7 ps | +5.0 ps | 2.49% | 179.16 mW |
+| revision A1 (`dce_a1`) | A with STATUS bit 3, ERROR, in metal only | 1.111 ns | as A | `release-1.3a`, af739ff | SIGNOFF PASS, 28 checks | +13.5 ps | +5.1 ps | 2.49% | 179.15 mW |
+| 1 GHz grade (`dce_1ghz`) | A's, cycle for cycle | 1.000 ns | as A | `release-1.3a`, af739ff | SIGNOFF PASS, 28 checks | +6.5 ps | +2.9 ps | 2.76% | 198.79 mW |
 | compact derivative (`dce_compact`) | A's, from A's netlist | 1.111 ns | 235.44 x 114.48 um, 26,953 um2 | `compact-1`, 7e121bd, same DEF from the current scripts (working build) | SIGNOFF PASS, 29 checks | +26.2 ps | +7.0 ps | 1.99% | 178.69 mW |
+| low-power revision (`dce_lp`) | A's, with a clock gate on each macro clock pin | 1.111 ns | as A | `lp-2`, bba87c0, global route only | not signed off | +12.5 ps (global route) | +3.0 ps (global route) | | 102.0 mW expected, goal 140 mW |
 
 Power is sign-off's at TT on the bench workload. It adds the locked
 limits' SRAM estimates (66.0 mW for revision A, 73.4 mW for the grade) to
 the macros' typical-only views, so power and IR drop are estimates. The
 grade's drop uses the estimates scaled by 10/9. The lock check is not
 applicable in a clone, and `g1ghz-3` passed 29 checks with it. The DEFs of
-revisions A, B and A1 equal those of release 1.2's first attempt
-(`release-1.2a`), and the grade's equals `g1ghz-3`'s.
+revisions A, B, A1 and the grade in `release-1.3a` equal those of
+`release-1.2`, and so do those of the working build. The low-power
+revision's expected power comes from release 1.2's power run with each
+macro clock pin charged at its port's duty on the workload.
 
 ## Targets against measured results
 
 Setup is timed at SS with 5% OCV and 30 ps uncertainty, and hold at every
-corner with 8 ps. Figures are from `release-1.2` unless a cell names
-another run.
+corner with 8 ps. Figures are from `release-1.3a` unless a cell names
+another run, and equal those of `release-1.2`.
 
 | Target (specification) | Revision A | Revision B | Revision A1 | 1 GHz grade | Compact (`compact-1`) |
 |---|---|---|---|---|---|
@@ -68,13 +71,13 @@ shift through all 16 chains, four-state run, utilization, SLVT share) pass
 
 | Level | Target | Measured | Run |
 |---|---|---|---|
-| B | at most 150 cells added and 300 moved | 81 added, 14 moved, 2 spares removed, 118 resized | `revb-det1`, `revb-det2`, release-1.1, release-1.2 |
-| A1 | no cell added, removed, resized or moved, base layers, clock tree and [frozen] items kept | 0, 0, 0, 0, every [frozen] item passes | release-1.1, release-1.2 |
-| A1 | only the touched nets routed | 18 nets, every other net's DEF entry unchanged | `eco-a1`, release-1.1, release-1.2 |
-| A1 | changed masks | 11 layers (M1 to M6, V1 to V5), V0 and below and M7 and up unchanged | `eco-a1`, release-1.1, release-1.2 |
-| A1 | views as revision A's | abstract and pin tables equal, Liberty within 0.72 ps (SS) | release-1.2 |
-| grade | clock-pin slew at TT at most 60 ps | 47.6 ps | `g1ghz-3`, release-1.2 |
-| grade | revision A's ports, pins, pin order and outline | kept, LEF equal in size, pins and layers | `g1ghz-3`, release-1.2 |
+| B | at most 150 cells added and 300 moved | 81 added, 14 moved, 2 spares removed, 118 resized | `revb-det1`, `revb-det2`, release-1.1, release-1.2, release-1.3a |
+| A1 | no cell added, removed, resized or moved, base layers, clock tree and [frozen] items kept | 0, 0, 0, 0, every [frozen] item passes | release-1.1, release-1.2, release-1.3a |
+| A1 | only the touched nets routed | 18 nets, every other net's DEF entry unchanged | `eco-a1`, release-1.1, release-1.2, release-1.3a |
+| A1 | changed masks | 11 layers (M1 to M6, V1 to V5), V0 and below and M7 and up unchanged | `eco-a1`, release-1.1, release-1.2, release-1.3a |
+| A1 | views as revision A's | abstract and pin tables equal, Liberty within 0.72 ps (SS) | release-1.2, release-1.3a |
+| grade | clock-pin slew at TT at most 60 ps | 47.6 ps | `g1ghz-3`, release-1.2, release-1.3a |
+| grade | revision A's ports, pins, pin order and outline | kept, LEF equal in size, pins and layers | `g1ghz-3`, release-1.2, release-1.3a |
 
 ## Closed and open
 
@@ -94,10 +97,14 @@ Closed:
 * the compact derivative at 26,953 um2 from revision A's netlist, in revision A's pin order, from its first floorplan (`compact-1`): SIGNOFF PASS with 29 checks, own checks 3 of 3, hand-off views (`runs/compact.rst`)
 * why the grade's post-route repair reroutes the whole design: every net of a cell that a repair step touches loses its wire through the global router's incremental update, and the router's partial reroute then stops on pins without access points or leaves violations it does not clear (`runs/compact.rst`, the repair)
 * release 1.2, with SIGNOFF PASS and own checks 3 of 3 for revisions A, B, A1 and the grade from one clean run, with hand-off views of all four levels (`runs/release-1.2.rst`) and integration notes (`doc/integration.rst`)
+* release 1.3's first run, `release-1.3a`: SIGNOFF PASS and own checks 3 of 3 for revisions A, B, A1 and the grade from an empty `build/`, with the DEFs of release 1.2, the stage times and route memory of every lane, and each level's hand-off views against the working build's (`runs/release-1.3.rst`)
+* the low-power revision's RTL (`lp/dce_lp.patch`): the locked bench gives 1,036 and 18 cycles, coverage 100% and 99.65%, mutants 27 of 30; the gated wrappers proved equal to revision A's (8 of 8) with every bad harness refuted; the wrapper assertion fails the bench on a bad tree; review L1 to L3 and the specification's power budget, duty table and gate sizing (`runs/lp.rst`)
 
 Open:
 
-* release 1.3: one `make signoff SIGNOFF_FLAGS=--record` of all five levels in a fresh clone from an empty `build/`, with the hand-off views of each level compared with the working build's. The compact derivative is signed off and handed off only in the working build (`compact-1`).
+* release 1.3's second run, `release-1.3b`: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_LEVELS="dce dce_compact"` in a fresh clone of af739ff from an empty `build/`, about 2 h 30 min, with the derivative's DEF against `compact-1`'s, revision A's against `release-1.3a`'s, and the derivative's hand-off views against the working build's; then release 1.3 is declared
+* the low-power revision: `make lp` from the trial `lp-2` to GDS, `signoff run signoff/dce_lp.toml` against the 140 mW goal, its own checks (with the clock-pin slew), power beside revision A's, hand-off views with the LEF against revision A's, and the power with the workload's activity measured on its netlist
+* release 1.4 of all six levels, planned from release 1.3's stage times (two runs, `runs/release-1.3.rst`)
 
 No check of a built level is open, and `signoff/pending` has no row.
 
@@ -107,6 +114,9 @@ Noticed and left alone:
 * Revision B's post-route repair routes a handful of nets with whole-design router passes of about 7 minutes each.
 * 6 of about 15,170 rtl compare points (slot age matrix bits) rest on 20,000 random cycles, not a proof, and 6 of 15,190 in the grade.
 * The grade's clock-tree report reads the DMA input class 20 ps better than a fresh reading of the same database, because it sets port delays before its repair.
+* In trial `lp-2` the macro-to-compare paths of the hash banks have +20.2 ps at global route, against +102.2 ps in revision A, because the gated macro clocks arrive up to 30 ps later there; the history banks' clocks arrive up to 77 ps later. The gate hookup keeps revision A's reach of 60 um, so not every buffer finds a tap early enough.
+* The three surviving mutants of the low-power revision's RTL are listed in `runs/lp.rst`: a gate enable stuck at 1 adds only edges that the macro ignores and no port shows it, and an inverted sweep compare bit shows only with assertions on, which the mutant runs leave off.
+* `lp/scripts/clock_hookup.tcl` repeats the tap search of revision A's hookup, since revision A's script stays byte for byte.
 * The compact derivative's strip above the slot memories carries the busiest horizontal routing of the die (guide demand up to 130% of M2 capacity at global route, against 92% at revision A's busiest place) and routed clean; its channels stay below 75% of their vertical tracks. Its hold margin at sign-off is +7.0 ps, and its partial reroute has so far met only a repair that added three buffers.
 
 Earlier releases, attempts and the way the figures got here are in the run
@@ -122,17 +132,23 @@ It runs the model's self-check, the select proof, the `xb_ask` mutant
 proof, the sign-off groups that need only the sources (revision A's, the grade's with
 its select proof, and the compact derivative's lock and design), the
 port-path check, the flow through placement with the floorplan and scan
-check, and `signoff run --early` on the placed database. Before the compact
-derivative's groups were added it took about 16 minutes on this machine,
-with other runs beside it.
+check, and `signoff run --early` on the placed database, and for the
+low-power revision its lock and design groups, the wrapper proofs with
+their bad harnesses and the wrapper assertion on a bad tree (`make lp-ci`,
+about 6 minutes). Before the compact derivative's and the low-power
+revision's steps were added it took about 16 minutes on this machine.
 
 `make signoff` builds revision A and both ECOs and, in a second lane beside
 them, the grade's flow and then the compact derivative's, so that no more
 than two detailed routes share the memory. It runs `signoff run
 signoff/<level>.toml` and the own checks on revisions A, B and A1 while the
 second lane goes on, then on the grade and the derivative.
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. With four levels it took
-4 hours 23 minutes in `release-1.2`; the five-level run has not been made.
+`SIGNOFF_LEVELS` names the levels (default all five, and revision A is
+always built), and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Each
+run writes the start and end of every step to `build/signoff-steps.log`
+and of every tool process, with its peak memory, to
+`build/signoff-stages.csv`. Revisions A, B, A1 and the grade took 4 hours
+25 minutes in `release-1.3a`.
 
 | Level | Targets |
 |---|---|
@@ -141,7 +157,8 @@ second lane goes on, then on the grade and the derivative.
 | revision A1 | `make a1-tree`, `a1-function`, `eco-a1` (with the touched-net report and mask list), `gds-xor-self-test` |
 | 1 GHz grade | `make g1ghz-tree`, `g1ghz`, `g1ghz-global-route`, `g1ghz-baseline`, `g1ghz-classes CLASSES_DB=...`, `g1ghz-function`, `g1ghz-select-proof`, `g1ghz-mutant-proof`, `own-checks-1ghz`, `g1ghz-power`, `pin-table` |
 | compact derivative | `make compact`, `compact-global-route`, `compact-pin-table`, `compact-maps`, `compact-classes`, `compact-ir-estimate`, `own-checks-compact`, `compact-power` |
-| hand-off | `make handoff` (GDS, netlists, LEF, Liberty and SPEF at SS, TT and FF, standalone SDCs, in `build/handoff/`), `handoff-a`, `handoff-b`, `handoff-a1`, `handoff-1ghz`, `handoff-compact`, and against revision A's views `handoff-compare` (A1), `handoff-compare-1ghz`, `handoff-compare-compact` |
+| low-power revision | `make lp-tree`, `lp-function`, `lp-synth`, `lp-global-route`, `lp`, `lp-wrapper-proof`, `lp-wrapper-proof-negative`, `lp-assert-negative`, `lp-duty`, `lp-gate-budget`, `lp-ci` |
+| hand-off | `make handoff` (GDS, netlists, LEF, Liberty and SPEF at SS, TT and FF, standalone SDCs, in `build/handoff/`), `handoff-a`, `handoff-b`, `handoff-a1`, `handoff-1ghz`, `handoff-compact`, and against revision A's views `handoff-compare` (A1), `handoff-compare-1ghz`, `handoff-compare-compact`, and against another build's `handoff-repeat REPEAT_FROM=...` |
 
 Note that `make handoff` needs the databases of every level, the compact
 derivative's included. Build results go to `build/`, which may be a link to
@@ -173,5 +190,6 @@ The project needs, as installed on the `chip` machine image:
 | `eco/` | patches of revisions B and A1, the ECO logic and make rules |
 | `grade/` | the 1 GHz grade's RTL patch, synthesis settings, overlay scripts and pin table |
 | `compact/` | the compact derivative's overlay scripts and pin table |
+| `lp/` | the low-power revision's RTL patch, overlay scripts, wrapper proofs, duty and gate-budget scripts |
 | `signoff/` | sign-off configurations and locked limits |
 | `runs/` | table of runs and their records |
