@@ -263,7 +263,7 @@ in every cycle.
        every run
    * - B6
      - A block whose length crosses THRESHOLD, or 4,096 bytes, only with the
-       setting. With the fixed literal codes a far match costs 9 to 17 more
+       setting. With the fixed literal codes a far match costs 10 to 17 more
        bits as literals, so a page of 8-bit literals with three far matches
        is 4,093 bytes without the setting and 4,098 with it.
      - low

@@ -125,11 +125,16 @@ interface, so ``s_axis_tready`` (for ``core_rst_n``) and the AXI4-Lite
 readies and valids (for ``cfg_rst_n``) fall at the first edge that samples
 the port low. No input port reaches an output port through logic.
 
-A core reset alone ends the open block and the packet being sent, without
-output, and clears the counters. A cfg reset alone clears CTRL, THRESHOLD and
-TABLE_SEL and abandons an AXI4-Lite transaction that was taken, without a
-response. The memories keep their contents through either reset, so the
-literal tables are loaded once after power-up and survive both resets.
+A core reset alone ends the open block, and the packet being sent after the
+beats of cycles c and c+1, without ``m_axis_tlast``, and clears the counters.
+``m_axis`` has no ready and no abort flag, so the write buffer's receiving
+side must be reset with ``core_rst_n`` (as AXI4-Stream's ARESETn is one reset
+for both ends of an interface), so that it drops the cut packet. A cfg reset
+alone clears CTRL, THRESHOLD and TABLE_SEL and abandons an AXI4-Lite
+transaction that was taken, without a response, so the AXI4-Lite master (or
+its interconnect port) must be reset with ``cfg_rst_n``. The memories keep
+their contents through either reset, so the literal tables are loaded once
+after power-up and survive both resets.
 
 Software start-up
 -----------------

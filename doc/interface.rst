@@ -56,7 +56,8 @@ Ports
    * - ``s_axis_tready``
      - out
      - core_clk
-     - Beat accepted. Low in every cycle in which ``core_rst_n`` is low.
+     - Beat accepted. A register output, low from the cycle after the first
+       edge that samples ``core_rst_n`` low (*Resets*).
    * - ``m_axis_tdata[63:0]``
      - out
      - core_clk
@@ -270,10 +271,10 @@ effect, and neither has one of ``core_rst_n`` that is low at no core_clk
 edge. The memories keep their contents through either reset. Only the hash
 banks are cleared, by the sweep.
 
-A core reset alone ends the open block and the packet being sent, without
-output. The DMA then starts a new block; beats that it resends from the
-middle of the old block arrive as a block with an early ``s_axis_tlast`` and
-are discarded.
+A core reset alone ends the open block, and the packet being sent after the
+beats of cycles c and c+1, without ``m_axis_tlast``. The DMA then starts a
+new block; beats that it resends from the middle of the old block arrive as
+a block with an early ``s_axis_tlast`` and are discarded.
 
 A cfg reset alone clears ENABLE and THRESHOLD (to 4,096). The open block
 finishes and is sent, decided against the threshold held at edge n+16, and
@@ -283,8 +284,9 @@ Registers
 ---------
 
 The AXI4-Lite slave decodes byte addresses 11:2. Registers are 32 bits wide;
-bits not listed read as 0 and ignore writes. Addresses not listed read as 0
-and ignore writes, with an OKAY response.
+bits not listed read as 0 and ignore writes. Addresses not listed read as 0.
+Writes to read-only registers and to addresses not listed are ignored, with
+an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -448,8 +450,9 @@ cycle right after the pulse therefore leaves the command's own outcome.
 
 The cfg side answers at the first cfg_clk edge at which it samples
 ACK_TOGGLE equal to CMD_TOGGLE. A table access therefore takes two cfg_clk
-cycles from its start to its answer. It stays pending until the core
-answers, and it fails, with SLVERR (and 0 as read data), if the core refused
+cycles from its start to its answer, or one when the core is in reset in the
+core_clk cycle after the start. It stays pending until the core answers,
+and it fails, with SLVERR (and 0 as read data), if the core refused
 it or if the registered core reset is low at any cfg_clk edge while it is
 pending, the answering edge included. A table write may have been made
 although it failed, so software must treat SLVERR on a table write as "entry
@@ -491,8 +494,9 @@ Where requests meet
    * - Table access in the core_clk cycle after a core reset
      - Refused, since SWEEP (and BUSY) is 1 for 128 more cycles.
    * - ``core_rst_n`` alone
-     - Ends the open block and packet without output, sweeps the hash
-       banks, clears the counters and ERROR. Configuration stays.
+     - Ends the open block, and the packet being sent after the beats of
+       cycles c and c+1, without ``m_axis_tlast``; sweeps the hash banks,
+       clears the counters and ERROR. Configuration stays.
    * - ``cfg_rst_n`` alone
      - Clears the configuration; the open block finishes. The counters and
        ERROR keep their values. No false command is made, since the core's

@@ -23,9 +23,12 @@ Terms
 
 The delta byte at position p is D[p] = new[p] XOR prior[p]. Beat t holds
 positions 4t to 4t+3, lanes 0 to 3. The last beat of a block is T (1,023 for a
-good block, earlier for a block cut by an early ``s_axis_tlast``). The window
-of beat t is the eight bytes W[0..7] = D[4t .. 4t+7], where the bytes of beat
-t+1 read as 0 when t is the last beat.
+good block, earlier for a block cut by an early ``s_axis_tlast``). A
+discarded block goes through every stage as a good block does, inserts
+included, up to its last beat T (1,023 for an over-length block); the dropped
+tail beats of an over-length block do nothing. The window of beat t is the
+eight bytes W[0..7] = D[4t .. 4t+7], where the bytes of beat t+1 read as 0
+when t is the last beat.
 
 Each block gets an epoch, a 4-bit count that increments at the edge that
 accepts a block's first beat. The epoch is 0 after core reset, so the first
@@ -228,8 +231,8 @@ Far literals
 
 Revision B adds the setting CTRL.FAR_LITERALS. With it set, a match of
 exactly four bytes at a distance greater than 256 goes out as the four
-literals of its bytes. Such a match costs 19 to 23 bits (the 7-bit code of
-length 4 and a distance code with 7 to 11 extra bits), while a literal table
+literals of its bytes. Such a match costs 19 to 22 bits (the 7-bit code of
+length 4 and a distance code with 7 to 10 extra bits), while a literal table
 tuned for deltas gives the common delta bytes codes of a few bits. With
 FAR_LITERALS clear, revision B encodes exactly as revision A.
 
@@ -259,7 +262,7 @@ same matches are found either way.
 
 The packet length, and with it the RAW decision and OVERFLOW, follows from
 the codes as always. With DEFLATE's fixed literal codes four literals take
-32 to 36 bits, so each far match adds 9 to 17 bits, and a block close to
+32 to 36 bits, so each far match adds 10 to 17 bits, and a block close to
 4,096 bytes can overflow with the setting and fit without it.
 
 Codes
