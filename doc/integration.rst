@@ -38,12 +38,45 @@ output. The divider's clock-to-output delay lies in the ``cfg_clk`` branch
 only, so the chip tree must balance that branch, divider included, against
 the ``core_clk`` branch to the block.
 
-The crossings set how far apart the two pins may be. On route-6 with both
-pins in phase, the tightest crossing from ``core_clk`` to ``cfg_clk`` kept
-19.0 ps of hold and the tightest one back kept 26.9 ps (FF, beyond the 8 ps
-hold uncertainty). ``cfg_clk`` must therefore reach its pin at most 19 ps after
-``core_clk`` reaches its own, and at most 26 ps before. Setup across the
-crossings has 214 ps or more at SS and is not the limit.
+The crossings set how far apart the two pins may be, and each level has its
+own trees, so each has its own window. ``cfg_clk`` reaching its pin after
+``core_clk`` takes from the hold of the crossings into ``cfg_clk``, and
+reaching it before takes from the hold of the crossings back. ``make
+clock-window`` reads the worst slack of the register crossings each way on
+each level's signed-off database with its sign-off parasitics, both pins in
+phase, in both modes, at SS, TT and FF, each corner in a session of its own.
+In run ``release-1.3c`` the tightest crossing of every level is a hold at FF
+(slack beyond the 8 ps hold uncertainty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``cfg_clk`` at most after ``core_clk`` (ps)
+     - ``cfg_clk`` at most before ``core_clk`` (ps)
+   * - revision A
+     - 19.0
+     - 26.9
+   * - revision B
+     - 19.0
+     - 27.0
+   * - revision A1
+     - 19.1
+     - 26.9
+   * - 1 GHz grade
+     - 10.7
+     - 20.2
+   * - compact derivative
+     - 10.6
+     - 19.6
+
+The chip tree must keep the two pins within the window of the level that it
+places; 10.6 ps after and 19.6 ps before serves every level. The early
+bounds of the grade and the derivative end on a literal table's write-data
+pin, so they rest on the macros' views (*Estimates*). The Liberty
+views carry only port arcs, so the chip's own timing does not see these
+crossings and cannot check the window. Setup across the crossings has
+108 ps or more at SS (214 ps in revision A) and is not the limit.
 
 The block's clock trees start at its pins. The latencies below, from the
 pin to the registers' clock pins, are those of the Liberty views and of the
@@ -552,7 +585,8 @@ Revision B is made on revision A's routed database with its spare cells
 repository's ``eco`` folder, and the script writes revision B's database to
 ``build/eco/6_eco.odb`` and its stream to ``build/eco/6_eco.gds``. The chip
 selects revision B by taking the views in ``build/handoff/B`` in place of
-those in ``build/handoff/A``. Since only spare cells and wires change, the
+those in ``build/handoff/A``; its window between the clock pins is 19.0 ps
+after and 27.0 ps before (*Clocks*). Since only spare cells and wires change, the
 outline, pins and supply straps are expected to stay as they are; compare
 the two abstracts and pin tables before the swap.
 
@@ -575,7 +609,8 @@ The list comes from a layer-by-layer XOR of the two streams
 (``build/eco_a1/reports/masks.txt``).
 
 The chip selects revision A1 by taking the views in ``build/handoff/A1`` in
-place of those in ``build/handoff/A``. The abstract and the pin tables are
+place of those in ``build/handoff/A``, with a window between the clock pins
+of 19.1 ps after and 26.9 ps before (*Clocks*). The abstract and the pin tables are
 the same files as revision A's, and every number of the Liberty views is
 within 0.72 ps (SS), 0.22 ps (TT) and 0.19 ps (FF) of revision A's, from
 the coupling of the new wires (``make handoff-compare``, run ``eco-a1``).
@@ -593,7 +628,8 @@ layer and size, and the M7 supply pins. The chip selects the grade by taking
 the views in ``build/handoff/G1`` (``make handoff-1ghz``) in place of those
 in ``build/handoff/A``, in the same place in the floorplan, and by timing it
 with core_clk at 1.000 ns and cfg_clk at 2.000 ns, divided by two and in phase
-as before. Scan shift stays at 10 ns. Revisions B and A1 are changes of
+within the grade's own window: ``cfg_clk`` at most 10.7 ps after ``core_clk``
+and at most 20.2 ps before (*Clocks*, run ``release-1.3c``). Scan shift stays at 10 ns. Revisions B and A1 are changes of
 revision A and do not apply to the grade.
 
 The grade is signed off (run ``g1ghz-3``, again in ``release-1.2``), and its
@@ -621,8 +657,10 @@ netlist and constraints, in a die of 235.44 x 114.48 um (26,953 um2) instead
 of 261.36 x 133.92 um (specification, *Compact derivative*). It is a block of
 its own, built by the flow in ``build/compact``, with its own cells, trees,
 wires and grid on the smaller outline. The chip takes it by the views in
-``build/handoff/C`` (``make handoff-compact``) and times it exactly as
-revision A: the same clocks, port budgets, reset lengths and modes. Revisions
+``build/handoff/C`` (``make handoff-compact``) and times it as revision A:
+the same clocks, port budgets, reset lengths and modes. Its window between
+the clock pins is its own, ``cfg_clk`` at most 10.6 ps after ``core_clk`` and
+at most 19.6 ps before (*Clocks*, run ``release-1.3c``). Revisions
 B and A1 are changes of revision A and do not apply to the derivative.
 
 Every pin stays on revision A's edge and layer and in revision A's order
@@ -865,9 +903,12 @@ Low-power revision
 
 The low-power revision ``dce_lp`` (specification, *Low-power revision*) drops
 into revision A's place. Its abstract has revision A's outline, pins, pin
-order and supply pins, and it is timed exactly as revision A: the same
-clocks, port budgets, reset lengths and modes. Its sign-off keeps the ports,
-pins, pin order and outline against revision A's routed database. Inside it
+order and supply pins, and it is timed as revision A: the same clocks, port
+budgets, reset lengths and modes. Its window between the clock pins is its
+own, since its trees and macro clock hookup are, and is read once it is
+signed off (*Clocks*); revision A's does not carry over. Its sign-off keeps
+the ports, pins, pin order and outline against revision A's routed
+database. Inside it
 is a block of its own, built by the whole flow from a patched copy of the
 tree, so its trees, wires and Liberty numbers are its own. Revisions B and
 A1 are changes of revision A and do not apply to it.

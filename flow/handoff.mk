@@ -189,3 +189,39 @@ handoff-repeat:
 	    > $(HANDOFF_WORK)/repeat_$$level.txt 2>&1 || status=1; \
 	  cat $(HANDOFF_WORK)/repeat_$$level.txt; \
 	done; exit $$status
+
+# Skew window between the clock pins (integration notes, Clocks): the worst hold slack of the
+# register crossings from core_clk to cfg_clk and back, in both modes, each corner in a session of
+# its own, on the database with the parasitics of the level's sign-off run. Run after the sign-off
+# runs; the sessions rerun every time.
+#   make clock-window [WINDOW_LEVELS="A B A1 G1 C"] [WINDOW_RUN=name] (-j6 runs them side by side)
+WINDOW_LEVELS ?= A B A1 G1 C
+WINDOW_RUN ?= $(shell git rev-parse --short HEAD)
+WINDOW_SIGNOFF_A = build/signoff/dce
+WINDOW_SIGNOFF_B = build/signoff/dce_eco
+WINDOW_SIGNOFF_A1 = build/signoff/dce_a1
+WINDOW_SIGNOFF_G1 = build/signoff/dce_1ghz
+WINDOW_SIGNOFF_C = build/signoff/dce_compact
+WINDOW_SDC_func = $(HANDOFF_SDC_$(1))
+WINDOW_SDC_shift = constraints/dce_shift.sdc
+WINDOW_SPEF = $(WINDOW_SIGNOFF_$(1))/parasitics/$(2).spef
+WINDOW_SESSIONS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),window_$(mode)_$(corner)))
+
+.PHONY: clock-window window-force
+define clock_window_session
+$(HANDOFF_WORK)/%/window_$(1)_$(2).csv: $(HANDOFF_WORK)/%/input.sha256 $(FLOW_SCRIPTS)/clock_window.tcl \
+    $(FLOW_SCRIPTS)/handoff_libs.tcl $(HANDOFF_SEQ_LIBS) window-force
+	@rm -f $$@
+	@test -s $$(call WINDOW_SPEF,$$*,$(2)) || { echo "clock-window $$*: no parasitics at $$(call WINDOW_SPEF,$$*,$(2))"; exit 1; }
+	$$(call handoff_run,$$*,window_$(1)_$(2),HANDOFF_CORNERS=$(2) SIGNOFF_MODE=$(1) WINDOW_LEVEL=$$* \
+	  WINDOW_SDC=$$(call WINDOW_SDC_$(1),$$*) WINDOW_SPEF=$$(call WINDOW_SPEF,$$*,$(2)) WINDOW_OUT=$$@,clock_window.tcl)
+endef
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call clock_window_session,$(mode),$(corner)))))
+
+$(HANDOFF_OUT)/%/clock_window.csv: $(foreach session,$(WINDOW_SESSIONS),$(HANDOFF_WORK)/%/$(session).csv)
+	cat $^ > $@
+
+clock-window: $(foreach level,$(WINDOW_LEVELS),$(HANDOFF_OUT)/$(level)/clock_window.csv)
+	$(PYTHON) $(FLOW_SCRIPTS)/clock_window.py "$(WINDOW_RUN)" \
+	  $(foreach level,$(WINDOW_LEVELS),$(level)=$(HANDOFF_OUT)/$(level)/clock_window.csv) > $(HANDOFF_OUT)/clock_window.rst
+	cat $(HANDOFF_OUT)/clock_window.rst

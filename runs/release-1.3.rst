@@ -2,14 +2,14 @@ Release 1.3 runs
 ================
 
 Release 1.3 signs off five levels: revisions A, B and A1, the 1 GHz grade
-and the compact derivative. One ``make signoff`` of all five would need
-about 5 h 40 min here (release 1.2 took 4 h 23 min for four levels, and the
-derivative's flow adds about 1 h 20 min to the second lane), which does not
-leave room within a six-hour working session for the hand-off views and
-their comparison. The release is therefore made from two runs of
-``make signoff SIGNOFF_FLAGS=--record`` at the same commit, each from an
-empty ``build/`` in a fresh clone and each building revision A, whose
-routed database and netlist the other levels start from:
+and the compact derivative. It was planned as two runs of ``make signoff
+SIGNOFF_FLAGS=--record`` at one commit, each from an empty ``build/`` in a
+fresh clone, since one run of all five was estimated at 5 h 40 min from
+release 1.2's times on a busy machine. The first, ``release-1.3a``, was
+made; the second, ``release-1.3b``, was not, and the machine that held
+release-1.3a's build and the working build was then replaced. The release
+is signed off by a third run, ``release-1.3c``, which built and signed off
+all five levels in one run of 3 h 53 min on a quiet machine:
 
 .. list-table::
    :header-rows: 1
@@ -20,10 +20,14 @@ routed database and netlist the other levels start from:
      - State
    * - ``release-1.3a``
      - ``dce dce_eco dce_a1 dce_1ghz``
-     - made at af739ff, all four SIGNOFF PASS
+     - made at af739ff, all four SIGNOFF PASS; its build is gone with the
+       machine
    * - ``release-1.3b``
      - ``dce dce_compact``
-     - not yet run
+     - not run; release-1.3c covers it
+   * - ``release-1.3c``
+     - all five (the default)
+     - made at d7a621e, all five SIGNOFF PASS; the release's figures
 
 Run release-1.3a
 ----------------
@@ -258,27 +262,245 @@ Liberty numbers differ by at most 0.72 ps (SS), 0.22 ps (TT) and 0.19 ps
 (FF), as in release 1.2. The grade's LEF against revision A's:
 ``lef_compare: 0 of 6 items differ``.
 
+Run release-1.3c
+----------------
+
+A fresh clone of the repository at d7a621e in ``/var/cache``, with
+``build/`` a link to an empty folder, on a machine whose ``/var/cache`` was
+empty, and ``make signoff SIGNOFF_FLAGS=--record`` with the default levels
+(all five). Started 21:28:08, ended 01:20:43 UTC (3 h 53 min), exit 0.
+Between af739ff (release-1.3a) and d7a621e, the files that the five levels'
+flows, ECOs and sign-offs read did not change: the diff touches the
+low-power revision's folder and configuration, the Makefile's include of it
+and its CI step, ``stage_monitor.py``, ``views_repeat.py``,
+``grade/path_classes.py`` (labels of a report), documents and run records.
+Beside the run, on the same machine, ran only editing and, after revision
+A's final stage, about 30 single-thread timing sessions of about a minute
+each (``flow/scripts/clock_window.tcl`` and its trials, at most three at
+once); no other flow placed or routed.
+
+Make steps, from ``build/signoff-steps.log``:
+
+.. csv-table::
+   :header: "Lane", "Step", "Start (UTC)", "End", "Minutes"
+
+   1, "make final (revision A to GDS)", 21:28:08, 22:48:45, 80.6
+   1, "make netlist, eco-tree, eco-vectors", 22:48:45, 22:49:10, 0.4
+   1, "make eco-revb (revision B)", 22:49:10, 00:06:31, 77.4
+   1, "make a1-tree, a1-vectors", 00:06:31, 00:06:38, 0.1
+   1, "make eco-a1 (revision A1)", 00:06:38, 00:18:42, 12.1
+   1, "signoff run signoff/dce.toml", 00:18:42, 00:29:45, 11.1
+   1, "own checks, revision A", 00:29:45, 00:30:31, 0.8
+   1, "signoff run signoff/dce_eco.toml", 00:30:31, 00:41:48, 11.3
+   1, "own checks, revision B", 00:41:48, 00:42:37, 0.8
+   1, "signoff run signoff/dce_a1.toml", 00:42:37, 00:53:29, 10.9
+   1, "own checks, revision A1", 00:53:29, 00:54:12, 0.7
+   2, "make g1ghz (the grade to GDS)", 21:28:08, 23:46:46, 138.6
+   2, "make compact (the compact derivative to GDS)", 23:46:46, 01:00:26, 73.7
+   2, "signoff run signoff/dce_1ghz.toml", 01:00:26, 01:10:22, 9.9
+   2, "own checks, the grade", 01:10:22, 01:11:08, 0.8
+   2, "signoff run signoff/dce_compact.toml", 01:11:08, 01:19:51, 8.7
+   2, "own checks, the compact derivative", 01:19:51, 01:20:41, 0.8
+
+The compact derivative started from revision A's synthesized netlist,
+which lane 1 had written in its first two minutes, so its synthesis does
+not show below. Every tool process of the flows, from
+``build/signoff-stages.csv`` (the sign-off runs' own tool processes and the
+own checks' short sessions left out):
+
+.. csv-table::
+   :header: "Lane", "Stage", "Start (UTC)", "End", "Minutes", "Peak GB"
+
+   "-", "ORFS synth_canonicalize.tcl", 21:28:12, 21:28:12, 0.0, 0.09
+   "build/g1ghz", "ORFS synth_canonicalize.tcl", 21:28:12, 21:28:12, 0.0, 0.09
+   "-", "ORFS synth.tcl", 21:28:14, 21:29:17, 1.1, 0.46
+   "build/g1ghz", "ORFS synth.tcl", 21:28:16, 21:29:17, 1.0, 0.46
+   "build/flow", "ORFS synth_odb.tcl", 21:29:19, 21:29:23, 0.1, 0.34
+   "build/g1ghz", "ORFS synth_odb.tcl", 21:29:21, 21:29:25, 0.1, 0.37
+   "build/flow", "2_floorplan", 21:29:25, 21:29:41, 0.3, 0.89
+   "build/g1ghz", "2_floorplan", 21:29:27, 21:29:45, 0.3, 0.90
+   "build/flow", "3_1_global", 21:29:43, 21:34:15, 4.5, 1.45
+   "build/g1ghz", "3_1_global", 21:29:47, 21:34:27, 4.7, 1.43
+   "build/flow", "3_place", 21:34:17, 21:35:21, 1.1, 1.80
+   "build/g1ghz", "3_place", 21:34:29, 21:35:33, 1.1, 1.81
+   "build/flow", "4_cts", 21:35:23, 21:38:14, 2.9, 1.99
+   "build/g1ghz", "4_cts", 21:35:35, 21:38:36, 3.0, 1.94
+   "build/flow", "5_1_grt", 21:38:16, 21:42:20, 4.1, 1.86
+   "build/g1ghz", "5_1_grt", 21:38:38, 21:43:22, 4.7, 1.89
+   "build/flow", "5_route", 21:42:24, 22:21:07, 38.7, 19.64
+   "build/g1ghz", "5_route", 21:43:24, 22:23:17, 39.9, 19.90
+   "build/flow", "5_route_extract", 22:21:11, 22:22:09, 1.0, 1.54
+   "build/flow", "5_2_func", 22:22:11, 22:43:24, 21.2, 21.16
+   "build/g1ghz", "5_route_extract", 22:23:21, 22:24:22, 1.0, 1.57
+   "build/g1ghz", "5_2_func", 22:24:24, 23:04:11, 39.8, 21.80
+   "build/flow", "5_2_func_extract", 22:43:30, 22:44:34, 1.1, 1.54
+   "build/flow", "5_2_shift", 22:44:38, 22:45:47, 1.1, 2.23
+   "build/flow", "6_final", 22:45:49, 22:48:31, 2.7, 3.07
+   "build/flow", "6_final_netlist", 22:48:45, 22:48:57, 0.2, 0.97
+   "build/eco", "ORFS synth_canonicalize.tcl", 22:49:13, 22:49:15, 0.0, 0.09
+   "build/eco", "ORFS synth.tcl", 22:49:19, 22:50:25, 1.1, 0.47
+   "build/eco", "ORFS synth_odb.tcl", 22:50:29, 22:50:33, 0.1, 0.33
+   "build/eco", "5_eco", 22:50:37, 23:20:43, 30.1, 20.98
+   "build/eco", "build/eco/eco_proofs/endpoints.ys", 22:51:05, 22:53:36, 2.5, 0.52
+   "build/eco", "build/eco/eco_proofs/patch_map.ys", 22:53:38, 22:53:38, 0.0, 0.04
+   "build/eco", "build/eco/eco_proofs/patch.ys", 22:53:40, 22:53:44, 0.1, 0.10
+   "build/eco", "build/eco/eco_proofs/plan1.ys", 22:53:46, 22:55:28, 1.7, 0.09
+   "build/eco", "build/eco/eco_proofs/care1.ys", 22:55:32, 23:01:23, 5.8, 0.12
+   "build/eco", "build/eco/eco_proofs/together1.ys", 23:01:25, 23:01:25, 0.0, 0.08
+   "build/eco", "build/eco/eco_proofs/final.ys", 23:01:27, 23:01:27, 0.0, 0.08
+   "build/g1ghz", "5_2_func_extract", 23:04:15, 23:05:13, 1.0, 1.57
+   "build/g1ghz", "5_2_shift", 23:05:17, 23:43:44, 38.5, 21.57
+   "build/eco", "5_eco_extract", 23:20:47, 23:21:53, 1.1, 1.72
+   "build/eco", "5_2_func", 23:21:55, 23:42:02, 20.1, 20.97
+   "build/eco", "5_2_func_extract", 23:42:06, 23:43:04, 1.0, 1.70
+   "build/eco", "5_2_shift", 23:43:08, 23:44:02, 0.9, 2.38
+   "build/g1ghz", "6_final", 23:43:48, 23:46:21, 2.5, 3.10
+   "build/eco", "5_2_restore", 23:44:04, 00:03:19, 19.2, 20.52
+   "build/g1ghz", "6_final_netlist", 23:46:35, 23:46:45, 0.2, 0.84
+   "build/compact", "2_floorplan", 23:46:47, 23:47:01, 0.2, 0.89
+   "build/compact", "3_1_global", 23:47:03, 23:51:31, 4.5, 1.37
+   "build/compact", "3_place", 23:51:33, 23:52:21, 0.8, 1.55
+   "build/compact", "4_cts", 23:52:23, 23:55:20, 3.0, 1.67
+   "build/compact", "5_1_grt", 23:55:22, 23:58:52, 3.5, 1.77
+   "build/compact", "5_route", 23:58:54, 00:35:55, 37.0, 16.68
+   "build/eco", "6_final", 00:03:25, 00:05:51, 2.4, 3.08
+   "build/eco", "6_final_netlist", 00:05:55, 00:06:05, 0.2, 0.97
+   "build/eco", "6_eco_changes", 00:06:07, 00:06:21, 0.2, 1.84
+   "build/eco_a1", "ORFS synth_canonicalize.tcl", 00:06:41, 00:06:41, 0.0, 0.09
+   "build/eco_a1", "ORFS synth.tcl", 00:06:43, 00:07:47, 1.1, 0.46
+   "build/eco_a1", "ORFS synth_odb.tcl", 00:07:49, 00:07:55, 0.1, 0.46
+   "build/eco_a1", "5_a1_edit", 00:07:57, 00:08:19, 0.4, 2.05
+   "build/eco_a1", "5_a1_route", 00:08:21, 00:10:19, 2.0, 5.98
+   "build/eco_a1", "5_a1_splice", 00:10:23, 00:10:40, 0.3, 1.74
+   "build/eco_a1", "6_final", 00:10:44, 00:13:12, 2.5, 3.07
+   "build/eco_a1", "6_final_netlist", 00:13:16, 00:13:26, 0.2, 0.86
+   "build/eco_a1", "touched_nets", 00:13:40, 00:14:30, 0.8, 1.74
+   "build/eco_a1", "touched_nets_reva", 00:14:32, 00:15:24, 0.9, 1.74
+   "build/compact", "5_route_extract", 00:35:57, 00:36:59, 1.0, 1.53
+   "build/compact", "5_2_func", 00:37:01, 00:56:02, 19.0, 2.37
+   "build/compact", "5_2_func_route", 00:38:13, 00:56:00, 17.8, 16.56
+   "build/compact", "5_2_func_extract", 00:56:04, 00:57:04, 1.0, 1.55
+   "build/compact", "5_2_shift", 00:57:06, 00:58:14, 1.1, 2.32
+   "build/compact", "6_final", 00:58:18, 01:00:07, 1.8, 2.35
+   "build/compact", "6_final_netlist", 01:00:17, 01:00:25, 0.1, 0.63
+
+Peak memory of the detailed routes and of the stages that route again:
+revision A's detailed route 19.6 GB, the grade's 19.9 GB, the derivative's
+16.7 GB; revision A's functional repair 21.2 GB, the grade's functional and
+scan-shift repairs 21.8 and 21.6 GB, the derivative's functional repair
+16.6 GB; revision B's ECO 21.0 GB, its functional repair 21.0 GB and its
+clock restore 20.5 GB; revision A1's scratch route of 18 nets 6.0 GB. At
+most two of them ran at once. With the machine to itself the detailed
+routes took 37 to 40 minutes, against 54 to 56 in release-1.3a.
+
+Verdicts (each ``signoff run`` with ``--record``; the lock check is not
+applicable in a clone):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 11 11 11 11
+
+   * - Level
+     - Verdict
+     - Setup (SS)
+     - Hold (FF)
+     - Power
+     - Own checks
+   * - revision A (``signoff/dce.toml``)
+     - SIGNOFF PASS, 27 passed
+     - +13.5 ps
+     - +5.1 ps
+     - 179.15 mW
+     - 3 of 3
+   * - revision B (``signoff/dce_eco.toml``)
+     - SIGNOFF PASS, 28 passed
+     - +6.7 ps
+     - +5.0 ps
+     - 179.16 mW
+     - 3 of 3
+   * - revision A1 (``signoff/dce_a1.toml``)
+     - SIGNOFF PASS, 28 passed
+     - +13.5 ps
+     - +5.1 ps
+     - 179.15 mW
+     - 3 of 3
+   * - 1 GHz grade (``signoff/dce_1ghz.toml``)
+     - SIGNOFF PASS, 28 passed
+     - +6.5 ps
+     - +2.9 ps
+     - 198.79 mW
+     - 3 of 3
+   * - compact derivative (``signoff/dce_compact.toml``)
+     - SIGNOFF PASS, 28 passed
+     - +26.2 ps
+     - +7.0 ps
+     - 178.69 mW
+     - 3 of 3
+
+Not applicable in each: lock, antenna, rebuilt, levels, faults, record, and
+for revision A also frozen. The own checks are the scan shift through all
+16 chains, the four-state run and the utilization and SLVT share; the
+clock-slew item of the last is not applicable, since no SDC sets a clock
+transition limit. The rewritten ``runs/signoff.csv`` (70 figures, 14 a
+level) equals the committed file byte for byte, so every figure of
+release-1.3a and of ``compact-1`` repeats.
+
+The databases of release-1.3a, of ``compact-1`` and of the working build
+went with the old machine, so the DEFs could not be compared with theirs.
+For the next release to compare against, their SHA-256 digests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - DEF
+     - SHA-256
+   * - ``build/flow/6_final.def``
+     - ``faa29ff057f88e65719f468a611ed8bf9bc769752fd30150925fb79376c1332a``
+   * - ``build/eco/6_eco.def``
+     - ``ff64c9fa84624a41e0828283c285807072b80f6da28459e3906d46615693f767``
+   * - ``build/eco_a1/6_a1.def``
+     - ``267e2eec9209edaf0ba099a189a87e5bbf7ee93d591977127c7aa40a077724ef``
+   * - ``build/g1ghz/6_final.def``
+     - ``2e9a47b77a937a7e2741ff1e77fda1b36c49ed75ad0391d6a362b1d0f2772075``
+   * - ``build/compact/6_final.def``
+     - ``4beccfb97fcd456efd11e1b41949f3c225baabcee91a6664f17a5840a75db587``
+
+Hand-off views, built in the clone after the run (``make -j4 handoff``,
+all five levels, about 5 minutes): 14 of 14 views for each, every target's
+own check passing (each view present and not empty, both SDCs standing
+alone). There was no other build of the same levels left to repeat them
+against. Within the run's views: revision A1's against revision A's
+(``make handoff-compare``) has the LEF and pin tables equal and the Liberty
+numbers within 0.72 ps (SS), 0.22 ps (TT) and 0.19 ps (FF), as in release
+1.2; the grade's LEF against revision A's gives ``lef_compare: 0 of 6 items
+differ`` (``make handoff-compare-1ghz``); and the derivative's pins keep
+revision A's direction, edge, layer and order along every edge (``make
+handoff-compare-compact``: 300 ports, 68 west, 142 north, 90 east).
+
+The window between the two clock pins of each level was read on this run's
+databases and sign-off parasitics (``runs/clock-window.rst``).
+
 Planning from these times
 -------------------------
 
-Lane 1 held revision A for 1 h 49 min, revision B's ECO for 1 h 27 min,
-revision A1's for 13 min and three sign-offs with their own checks for
-41 min, 4 h 10 min in all. Lane 2 held the grade for 2 h 55 min and waited
-for lane 1 before its sign-off. With the machine to itself, the detailed
-routes would take about 16 minutes less each (release 1.2's 38 minutes).
+On a quiet machine (release-1.3c) lane 1 held revision A for 1 h 21 min,
+revision B's ECO for 1 h 17 min, revision A1's for 12 min and three
+sign-offs with their own checks for 36 min, 3 h 26 min in all; lane 2 held
+the grade for 2 h 19 min and the compact derivative for 1 h 14 min, then
+their two sign-offs for 20 min, 3 h 53 min in all. In release-1.3a, with
+proofs and simulations beside it, revision A took 1 h 49 min, B's ECO
+1 h 27 min and the grade 2 h 55 min.
 
-``release-1.3b`` builds revision A in lane 1 (1 h 49 min) and the compact
-derivative in lane 2 once revision A's netlist is written (``compact-1``'s
-flow took about 1 h 20 min, with a detailed route of 39 minutes at
-17.5 GB), then signs both off: about 2 h 30 min.
-
-Release 1.4 adds the low-power revision, a whole flow like revision A's.
-Six levels in one run would put about 11 h 20 min of lane time on two
-lanes, more than five and a half hours even with both lanes full, and a
-third lane would put three detailed routes of about 20 GB on 48 GB. So
-release 1.4 is two runs one after the other from fresh clones of one
-commit: revisions A, B and A1 and the grade (about 4 h 25 min, as
-release-1.3a), then revision A in lane 1 with the compact derivative and
-the low-power revision one after the other in lane 2 (about 3 h 45 min,
-with the sign-offs), with the second run's revision A shown equal to the
-first's.
+Release 1.4 adds the low-power revision, a whole flow like revision A's
+(about 1 h 20 min on a quiet machine, from revision A's stages; its trial
+``lp-2`` reached global route in the same time as revision A). In lane 1
+after revision A1 it would end that lane's flows at about 4 h 10 min, and
+with four sign-offs in lane 1 (about 47 min) one run of all six levels
+would take about 5 h, within a working session only if started at its
+beginning on a quiet machine. A third lane would put three detailed routes
+of 17 to 21 GB on 48 GB and is not planned. Failing a quiet session, the
+release is made from two runs at one commit as planned before: revisions
+A, B, A1 and the grade, then revision A with the derivative and the
+low-power revision, with the second run's revision A shown equal to the
+first's by its DEF digest above.

@@ -24,3 +24,22 @@ foreach corner $corners {
     read_liberty -corner $corner $platform/lib/NLDM/$master.lib
   }
 }
+
+# Reads an SDC with every warning made an error, so that a name matching nothing stops the session.
+proc read_sdc_checked {path} {
+  set ::sdc_warnings {}
+  rename ::sta::sta_warn ::sta::sta_warn_unchecked
+  proc ::sta::sta_warn {id message} {
+    lappend ::sdc_warnings "STA-$id $message"
+    ::sta::sta_warn_unchecked $id $message
+  }
+  set failed [catch {uplevel #0 [list read_sdc $path]} message]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_unchecked ::sta::sta_warn
+  if {$failed} {
+    error "reading $path failed: $message"
+  }
+  if {[llength $::sdc_warnings]} {
+    error "$path has [llength $::sdc_warnings] warnings: [join $::sdc_warnings {; }]"
+  }
+}

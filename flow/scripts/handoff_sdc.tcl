@@ -8,18 +8,7 @@ read_spef $::env(HANDOFF_SPEF)
 # the built tree. With the three corners loaded together, the reference register they name is the
 # one nearest the mean at all three, so one file serves every corner.
 set ::clock_tree_built 1
-set sdc_warnings {}
-rename ::sta::sta_warn ::sta::sta_warn_unchecked
-proc ::sta::sta_warn {id message} {
-  lappend ::sdc_warnings "STA-$id $message"
-  ::sta::sta_warn_unchecked $id $message
-}
-read_sdc $::env(HANDOFF_SDC)
-rename ::sta::sta_warn {}
-rename ::sta::sta_warn_unchecked ::sta::sta_warn
-if {[llength $sdc_warnings]} {
-  error "$::env(HANDOFF_SDC) has [llength $sdc_warnings] warnings: [join $sdc_warnings {; }]"
-}
+read_sdc_checked $::env(HANDOFF_SDC)
 
 set written $::env(HANDOFF_SDC_OUT).written
 write_sdc -no_timestamp -digits 4 $written

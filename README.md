@@ -11,44 +11,44 @@ after its last input beat, compressed or raw. It is built in ASAP7 at
 
 ## Levels
 
-Release 1.2 is declared (`runs/release-1.2.rst`). Release 1.3 is made from
-two runs of `make signoff SIGNOFF_FLAGS=--record`, each from an empty
-`build/` in a fresh clone of af739ff (`runs/release-1.3.rst`). The first,
-`release-1.3a`, signed off revisions A, B and A1 and the 1 GHz grade, each
-with the same DEF as release 1.2, and its rewritten `runs/signoff.csv`
-equals the committed file. The second, `release-1.3b` (revision A and the
-compact derivative), has not been run, so release 1.3 is not declared yet
-and the derivative's figures are still those of `compact-1` in the working
-build. The low-power revision `dce_lp` has its RTL, bench results, proofs
-and a trial through global route (`runs/lp.rst`), and is not yet routed in
-detail or signed off.
+Release 1.3 is declared: run `release-1.3c`, one `make signoff
+SIGNOFF_FLAGS=--record` of all five levels from an empty `build/` in a
+fresh clone of d7a621e on a new machine, signed off every level in 3 hours
+53 minutes, and its rewritten `runs/signoff.csv` equals the committed file,
+so every figure of the earlier run `release-1.3a` (four levels, af739ff)
+and of `compact-1` repeats (`runs/release-1.3.rst`). The figures below come
+from `release-1.3c` at d7a621e. The low-power revision `dce_lp` has its
+RTL, bench results, proofs and a trial through global route
+(`runs/lp.rst`), and is not yet routed in detail or signed off.
 
 | Level | Function | core_clk | Die | Run, commit | Sign-off | Setup (SS) | Hold (FF) | IR drop (estimate) | Power (estimate) |
 |---|---|---|---|---|---|---|---|---|---|
-| revision A (`dce`) | the encoder | 1.111 ns | 261.36 x 133.92 um, 35,001 um2 | `release-1.3a`, af739ff | SIGNOFF PASS, 27 checks | +13.5 ps | +5.1 ps | 2.49% | 179.15 mW |
-| revision B (`dce_eco`) | A with far literals (CTRL bit 8) | 1.111 ns | as A | `release-1.3a`, af739ff | SIGNOFF PASS, 28 checks | +6.7 ps | +5.0 ps | 2.49% | 179.16 mW |
-| revision A1 (`dce_a1`) | A with STATUS bit 3, ERROR, in metal only | 1.111 ns | as A | `release-1.3a`, af739ff | SIGNOFF PASS, 28 checks | +13.5 ps | +5.1 ps | 2.49% | 179.15 mW |
-| 1 GHz grade (`dce_1ghz`) | A's, cycle for cycle | 1.000 ns | as A | `release-1.3a`, af739ff | SIGNOFF PASS, 28 checks | +6.5 ps | +2.9 ps | 2.76% | 198.79 mW |
-| compact derivative (`dce_compact`) | A's, from A's netlist | 1.111 ns | 235.44 x 114.48 um, 26,953 um2 | `compact-1`, 7e121bd, same DEF from the current scripts (working build) | SIGNOFF PASS, 29 checks | +26.2 ps | +7.0 ps | 1.99% | 178.69 mW |
+| revision A (`dce`) | the encoder | 1.111 ns | 261.36 x 133.92 um, 35,001 um2 | `release-1.3c`, d7a621e | SIGNOFF PASS, 27 checks | +13.5 ps | +5.1 ps | 2.49% | 179.15 mW |
+| revision B (`dce_eco`) | A with far literals (CTRL bit 8) | 1.111 ns | as A | `release-1.3c`, d7a621e | SIGNOFF PASS, 28 checks | +6.7 ps | +5.0 ps | 2.49% | 179.16 mW |
+| revision A1 (`dce_a1`) | A with STATUS bit 3, ERROR, in metal only | 1.111 ns | as A | `release-1.3c`, d7a621e | SIGNOFF PASS, 28 checks | +13.5 ps | +5.1 ps | 2.49% | 179.15 mW |
+| 1 GHz grade (`dce_1ghz`) | A's, cycle for cycle | 1.000 ns | as A | `release-1.3c`, d7a621e | SIGNOFF PASS, 28 checks | +6.5 ps | +2.9 ps | 2.76% | 198.79 mW |
+| compact derivative (`dce_compact`) | A's, from A's netlist | 1.111 ns | 235.44 x 114.48 um, 26,953 um2 | `release-1.3c`, d7a621e | SIGNOFF PASS, 28 checks | +26.2 ps | +7.0 ps | 1.99% | 178.69 mW |
 | low-power revision (`dce_lp`) | A's, with a clock gate on each macro clock pin | 1.111 ns | as A | `lp-2`, bba87c0, global route only | not signed off | +12.5 ps (global route) | +3.0 ps (global route) | | 102.0 mW expected, goal 140 mW |
 
 Power is sign-off's at TT on the bench workload. It adds the locked
 limits' SRAM estimates (66.0 mW for revision A, 73.4 mW for the grade) to
 the macros' typical-only views, so power and IR drop are estimates. The
 grade's drop uses the estimates scaled by 10/9. The lock check is not
-applicable in a clone, and `g1ghz-3` passed 29 checks with it. The DEFs of
-revisions A, B, A1 and the grade in `release-1.3a` equal those of
-`release-1.2`, and so do those of the working build. The low-power
+applicable in a clone; `g1ghz-3` and `compact-1` passed 29 checks with it.
+The DEFs of revisions A, B, A1 and the grade in `release-1.3a` equal those
+of `release-1.2`; `release-1.3c` ran on a new machine without those builds,
+so its DEFs are recorded by digest for the next release. The low-power
 revision's expected power comes from release 1.2's power run with each
 macro clock pin charged at its port's duty on the workload.
 
 ## Targets against measured results
 
 Setup is timed at SS with 5% OCV and 30 ps uncertainty, and hold at every
-corner with 8 ps. Figures are from `release-1.3a` unless a cell names
-another run, and equal those of `release-1.2`.
+corner with 8 ps. Figures are from `release-1.3c` unless a cell names
+another run, and equal those of `release-1.2`, `release-1.3a` and
+`compact-1`.
 
-| Target (specification) | Revision A | Revision B | Revision A1 | 1 GHz grade | Compact (`compact-1`) |
+| Target (specification) | Revision A | Revision B | Revision A1 | 1 GHz grade | Compact |
 |---|---|---|---|---|---|
 | max slew 0.32 ns, capacitance | no pin over | pass | no pin over, worst touched net 314 ps (`net3920`, `eco-a1`) | no pin over | no pin over |
 | one block per 1,040 cycles at most | 1,036 | 1,036 | 1,036 | 1,036 | 1,036 |
@@ -71,13 +71,13 @@ shift through all 16 chains, four-state run, utilization, SLVT share) pass
 
 | Level | Target | Measured | Run |
 |---|---|---|---|
-| B | at most 150 cells added and 300 moved | 81 added, 14 moved, 2 spares removed, 118 resized | `revb-det1`, `revb-det2`, release-1.1, release-1.2, release-1.3a |
-| A1 | no cell added, removed, resized or moved, base layers, clock tree and [frozen] items kept | 0, 0, 0, 0, every [frozen] item passes | release-1.1, release-1.2, release-1.3a |
-| A1 | only the touched nets routed | 18 nets, every other net's DEF entry unchanged | `eco-a1`, release-1.1, release-1.2, release-1.3a |
-| A1 | changed masks | 11 layers (M1 to M6, V1 to V5), V0 and below and M7 and up unchanged | `eco-a1`, release-1.1, release-1.2, release-1.3a |
-| A1 | views as revision A's | abstract and pin tables equal, Liberty within 0.72 ps (SS) | release-1.2, release-1.3a |
-| grade | clock-pin slew at TT at most 60 ps | 47.6 ps | `g1ghz-3`, release-1.2, release-1.3a |
-| grade | revision A's ports, pins, pin order and outline | kept, LEF equal in size, pins and layers | `g1ghz-3`, release-1.2, release-1.3a |
+| B | at most 150 cells added and 300 moved | 81 added, 14 moved, 2 spares removed, 118 resized | `revb-det1`, `revb-det2`, release-1.1, release-1.2, release-1.3a, release-1.3c |
+| A1 | no cell added, removed, resized or moved, base layers, clock tree and [frozen] items kept | 0, 0, 0, 0, every [frozen] item passes | release-1.1, release-1.2, release-1.3a, release-1.3c |
+| A1 | only the touched nets routed | 18 nets, every other net's DEF entry unchanged | `eco-a1`, release-1.1, release-1.2, release-1.3a, release-1.3c |
+| A1 | changed masks | 11 layers (M1 to M6, V1 to V5), V0 and below and M7 and up unchanged | `eco-a1`, release-1.1, release-1.2, release-1.3a, release-1.3c |
+| A1 | views as revision A's | abstract and pin tables equal, Liberty within 0.72 ps (SS) | release-1.2, release-1.3a, release-1.3c |
+| grade | clock-pin slew at TT at most 60 ps | 47.6 ps | `g1ghz-3`, release-1.2, release-1.3a, release-1.3c |
+| grade | revision A's ports, pins, pin order and outline | kept, LEF equal in size, pins and layers | `g1ghz-3`, release-1.2, release-1.3a, release-1.3c |
 
 ## Closed and open
 
@@ -97,14 +97,16 @@ Closed:
 * the compact derivative at 26,953 um2 from revision A's netlist, in revision A's pin order, from its first floorplan (`compact-1`): SIGNOFF PASS with 29 checks, own checks 3 of 3, hand-off views (`runs/compact.rst`)
 * why the grade's post-route repair reroutes the whole design: every net of a cell that a repair step touches loses its wire through the global router's incremental update, and the router's partial reroute then stops on pins without access points or leaves violations it does not clear (`runs/compact.rst`, the repair)
 * release 1.2, with SIGNOFF PASS and own checks 3 of 3 for revisions A, B, A1 and the grade from one clean run, with hand-off views of all four levels (`runs/release-1.2.rst`) and integration notes (`doc/integration.rst`)
-* release 1.3's first run, `release-1.3a`: SIGNOFF PASS and own checks 3 of 3 for revisions A, B, A1 and the grade from an empty `build/`, with the DEFs of release 1.2, the stage times and route memory of every lane, and each level's hand-off views against the working build's (`runs/release-1.3.rst`)
+* release 1.3, from run `release-1.3c`: SIGNOFF PASS and own checks 3 of 3 for all five levels from an empty `build/` in one run of 3 h 53 min, `runs/signoff.csv` unchanged, the stage times and route memory of both lanes, the DEF digests, and every level's hand-off views with the comparisons against revision A's (`runs/release-1.3.rst`); the earlier run `release-1.3a` had shown the DEFs of revisions A, B, A1 and the grade equal to release 1.2's
+* the window between the two clock pins of each level, read on its signed-off database with its sign-off parasitics, each corner in a session of its own (`make clock-window`, `runs/clock-window.rst`): `cfg_clk` at most 19.0 ps after and 26.9 ps before `core_clk` in revision A, 10.6 ps and 19.6 ps over all five levels (integration notes, *Clocks*)
+* documents: the interface's reset, table-access and register-write statements, the far-literal bit counts, a discarded block's inserts and the integration notes' reset duties of the write buffer and the AXI4-Lite master, corrected or completed
 * the low-power revision's RTL (`lp/dce_lp.patch`): the locked bench gives 1,036 and 18 cycles, coverage 100% and 99.65%, mutants 27 of 30; the gated wrappers proved equal to revision A's (8 of 8) with every bad harness refuted; the wrapper assertion fails the bench on a bad tree; review L1 to L3 and the specification's power budget, duty table and gate sizing (`runs/lp.rst`)
 
 Open:
 
-* release 1.3's second run, `release-1.3b`: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_LEVELS="dce dce_compact"` in a fresh clone of af739ff from an empty `build/`, about 2 h 30 min, with the derivative's DEF against `compact-1`'s, revision A's against `release-1.3a`'s, and the derivative's hand-off views against the working build's; then release 1.3 is declared
 * the low-power revision: `make lp` from the trial `lp-2` to GDS, `signoff run signoff/dce_lp.toml` against the 140 mW goal, its own checks (with the clock-pin slew), power beside revision A's, hand-off views with the LEF against revision A's, and the power with the workload's activity measured on its netlist
-* release 1.4 of all six levels, planned from release 1.3's stage times (two runs, `runs/release-1.3.rst`)
+* release 1.4 of all six levels, planned from release 1.3's stage times (one run of about 5 hours on a quiet machine, or two, `runs/release-1.3.rst`)
+* the low-power revision's window between the clock pins, read once it is signed off
 
 No check of a built level is open, and `signoff/pending` has no row.
 
@@ -118,6 +120,8 @@ Noticed and left alone:
 * The three surviving mutants of the low-power revision's RTL are listed in `runs/lp.rst`: a gate enable stuck at 1 adds only edges that the macro ignores and no port shows it, and an inverted sweep compare bit shows only with assertions on, which the mutant runs leave off.
 * `lp/scripts/clock_hookup.tcl` repeats the tap search of revision A's hookup, since revision A's script stays byte for byte.
 * The compact derivative's strip above the slot memories carries the busiest horizontal routing of the die (guide demand up to 130% of M2 capacity at global route, against 92% at revision A's busiest place) and routed clean; its channels stay below 75% of their vertical tracks. Its hold margin at sign-off is +7.0 ps, and its partial reroute has so far met only a repair that added three buffers.
+* The windows between the clock pins of the grade and the compact derivative (10.7 and 10.6 ps late, 20.2 and 19.6 ps early) are 7 to 8 ps narrower than revision A's, and their early bounds end on a literal table's write-data pin, so they rest on the macros' typical-only views. No level's flow targets the crossings' hold beyond the 8 ps uncertainty.
+* The sign-off command's notes on closing (ASAP7 at size) report hold inside a block read 4 to 6 ps worse in a chip's flat timing than in the block alone. The grade's worst hold of +2.9 ps at FF, and revision A's +5.1 ps, leave less than that, so a chip that times the block flat may see hold misses inside it that the block's own sign-off does not.
 
 Earlier releases, attempts and the way the figures got here are in the run
 records, mainly `runs/release-1.2.rst` and `runs/eco-a1.rst`.
@@ -147,8 +151,8 @@ second lane goes on, then on the grade and the derivative.
 always built), and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Each
 run writes the start and end of every step to `build/signoff-steps.log`
 and of every tool process, with its peak memory, to
-`build/signoff-stages.csv`. Revisions A, B, A1 and the grade took 4 hours
-25 minutes in `release-1.3a`.
+`build/signoff-stages.csv`. All five levels took 3 hours 53 minutes in
+`release-1.3c` on a quiet machine.
 
 | Level | Targets |
 |---|---|
@@ -158,7 +162,7 @@ and of every tool process, with its peak memory, to
 | 1 GHz grade | `make g1ghz-tree`, `g1ghz`, `g1ghz-global-route`, `g1ghz-baseline`, `g1ghz-classes CLASSES_DB=...`, `g1ghz-function`, `g1ghz-select-proof`, `g1ghz-mutant-proof`, `own-checks-1ghz`, `g1ghz-power`, `pin-table` |
 | compact derivative | `make compact`, `compact-global-route`, `compact-pin-table`, `compact-maps`, `compact-classes`, `compact-ir-estimate`, `own-checks-compact`, `compact-power` |
 | low-power revision | `make lp-tree`, `lp-function`, `lp-synth`, `lp-global-route`, `lp`, `lp-wrapper-proof`, `lp-wrapper-proof-negative`, `lp-assert-negative`, `lp-duty`, `lp-gate-budget`, `lp-ci` |
-| hand-off | `make handoff` (GDS, netlists, LEF, Liberty and SPEF at SS, TT and FF, standalone SDCs, in `build/handoff/`), `handoff-a`, `handoff-b`, `handoff-a1`, `handoff-1ghz`, `handoff-compact`, and against revision A's views `handoff-compare` (A1), `handoff-compare-1ghz`, `handoff-compare-compact`, and against another build's `handoff-repeat REPEAT_FROM=...` |
+| hand-off | `make handoff` (GDS, netlists, LEF, Liberty and SPEF at SS, TT and FF, standalone SDCs, in `build/handoff/`), `handoff-a`, `handoff-b`, `handoff-a1`, `handoff-1ghz`, `handoff-compact`, and against revision A's views `handoff-compare` (A1), `handoff-compare-1ghz`, `handoff-compare-compact`, and against another build's `handoff-repeat REPEAT_FROM=...`; after the sign-off runs, `clock-window` (the window between the clock pins of each level) |
 
 Note that `make handoff` needs the databases of every level, the compact
 derivative's included. Build results go to `build/`, which may be a link to
