@@ -14,6 +14,7 @@ include eco/eco_a1.mk
 include grade/grade.mk
 include compact/compact.mk
 include lp/lp.mk
+include tests/faults/faults.mk
 include signoff/scripts/checks.mk
 
 RTL = rtl/dce_pkg.sv $(filter-out rtl/dce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -45,7 +46,7 @@ function:
 early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_place.odb
 
-CI_STEPS = model-check select-proof mutant-proof function g1ghz-select-proof g1ghz-ci compact-ci lp-ci check-port-paths place \
+CI_STEPS = model-check select-proof mutant-proof function fault-negative g1ghz-select-proof g1ghz-ci compact-ci lp-ci check-port-paths place \
   check-floorplan early
 
 # Each step stops make on a failure, so reaching the summary means all passed.

@@ -84,12 +84,14 @@ cfg_clk edge. STATUS is judged against the cycle that the read samples.
        number of commands, with blocks streaming and with the core idle,
        then counters and table entries read back (R1).
    * - ``reset_edges``
-     - 9,470
+     - 30,406
      - Table read and write with ``core_rst_n`` first sampled low from one
        edge before the start to four after (R2). Beats and AW, W and AR
        transfers at the first low sample, one edge later and the first
        edge after the reset, responses at the first low sample with ready
-       high and low, a CTRL write that starts at that edge (R3). STATUS
+       high and low, a CTRL write that starts at that edge (R3). A core
+       reset of minimum length in each cycle of a good block's tail, from
+       one to 18 cycles after its last beat, one block for each. STATUS
        sampled at the first low sample, one and two edges later, and in
        the last cycle of the sweep and the first after it.
    * - ``counters``
@@ -161,6 +163,68 @@ with the reset of ``cmp_good`` removed instead, which must fail, and it does,
 with the match vectors apart at the first edge after a one-cycle reset. The
 sign-off report still counts the ``xb_ask`` mutant as a survivor, since only
 the tool's own prover can replace it.
+
+Planted faults
+--------------
+
+A fault that the drawn mutants miss and that the runs let through gets the
+case that catches it, and stays planted in ``make fault-negative`` (in CI).
+Each fault is a one-line patch of revision A's RTL in ``tests/faults``. The
+target copies the tree, applies the patch, and runs the design check and the
+one bench run that must catch it (``tests/faults/dce_fault.toml``; revision
+A's bench reads the vectors of the project's root, which the copy shares).
+It passes only when the design check passes and that run fails with the
+fault's line in its log, and it fails when the bench passes, cannot run, or
+fails without that line. The target was seen to fail both ways: with the
+fault played against ``workload`` (the bench passes) and with another line
+asked for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Fault
+     - Why the runs missed it, and the case added
+     - Caught
+   * - ``packer_done_valid_reset``: the reset of ``done_valid`` in
+       ``rtl/dce_packer.sv`` removed
+     - The flag is high for one cycle per good block, the cycle that ends
+       at edge n+15, where edge n took the block's last beat. Only a core
+       reset first sampled low at edge n+14 resets the logic at the end of
+       that cycle, and with the fault the flag then stays high through the
+       reset, so a packet with no block behind it starts after it. No run
+       had a core reset first sampled low at that edge. ``reset_edges``
+       now resets in each cycle of a good block's tail.
+     - ``reset_edges`` at cycle 23,566, the block reset 14 cycles after
+       its last beat: ``m_axis_tvalid`` against the vectors, and the
+       bench's own check that no packet rises without a good block due.
+   * - ``encode_eob_pending_reset``: the reset of ``eob_pending`` in
+       ``rtl/dce_encode.sv`` removed
+     - The same for the encoder's end-of-block flag, high in the cycle
+       that ends at edge n+12.
+     - ``reset_edges`` at cycle 20,068, reset 11 cycles after the last
+       beat, the same two checks.
+   * - ``buffer_pending_reset``: the reset of ``pending`` in
+       ``rtl/dce_buffer.sv`` removed
+     - The same for the buffer's decision flag, high in the cycle that
+       ends at edge n+16.
+     - ``reset_edges`` at cycle 24,734, reset 15 cycles after the last
+       beat, the same two checks.
+
+The first fault is the one the case was written for. The other two came
+from a probe that removed, one at a time in a scratch copy, the reset of
+each one-bit flag that ``rtl/dce_encode.sv``, ``rtl/dce_packer.sv``,
+``rtl/dce_buffer.sv`` and ``rtl/dce_output.sv`` reset to 0, and ran all
+twelve runs. All twelve runs at d50c182, before the case, pass with each of
+the three faults. The probe's other results:
+
+* caught before the case, by ``resets``: ``active`` in the buffer and
+  ``m_axis_tvalid`` in the output stage;
+* not caught by any run, and open: ``p1_valid`` and ``comp_we`` in the
+  packer, ``read_pending``, ``e0_valid``, ``enc_valid`` and ``enc_eob`` in
+  the encoder, and ``m_axis_tlast``, ``block_sent`` and ``raw_sent`` in the
+  output stage. Whether any output can show them has not been worked out.
+  None of them is in the sign-off command's current draw.
 
 Revision A1
 -----------

@@ -23,6 +23,8 @@ SLVERR = 2
 
 BLOCK_BYTES = 4096
 BLOCK_BEATS = 1024
+# cycles from the edge that takes a block's last beat to its first output beat (interface, Output stream)
+LATENCY_CYCLES = 18
 MAX_CYCLES = 40000
 
 
@@ -1426,6 +1428,19 @@ def run_reset_edges(h):
             h.source.flush()
             h.send(block)
         yield from h.settle()
+
+    # Core reset in the tail of a good block
+    # The last beat is taken in cycle L, and core_rst_n is low from cycle L+k for k = 1 to 18, the
+    # cycle of the first output beat. The block is dropped, or its packet is cut, and no beat
+    # comes out after the reset until the next block is sent.
+    for k in range(1, LATENCY_CYCLES + 1):
+        block = sparse()
+        sent = h.send(block)
+        yield lambda: sent.done
+        yield sent.last_cycle + k - h.cycle
+        h.reset_core(2)
+        yield 2
+    yield from h.settle()
 
     # AXI4-Lite transfers against cfg_rst_n
     # The master presents in odd cycle p, and cfg_rst_n is sampled low at C = p+1, or at C and
