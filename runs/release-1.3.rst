@@ -28,6 +28,10 @@ all five levels in one run of 3 h 53 min on a quiet machine:
    * - ``release-1.3c``
      - all five (the default)
      - made at d7a621e, all five SIGNOFF PASS; the release's figures
+   * - ``release-1.3d``
+     - ``dce dce_eco dce_a1``, then ``dce_1ghz dce_compact``
+     - made at 2955ca7 with the bench's tail-reset case, all five SIGNOFF
+       PASS, DEFs and ``runs/signoff.csv`` equal to release-1.3c's
 
 Run release-1.3a
 ----------------
@@ -480,6 +484,94 @@ handoff-compare-compact``: 300 ports, 68 west, 142 north, 90 east).
 
 The window between the two clock pins of each level was read on this run's
 databases and sign-off parasitics (``runs/clock-window.rst``).
+
+Run release-1.3d
+----------------
+
+Commit 2955ca7 adds a case to the bench's ``reset_edges`` run (a core reset
+in each cycle of a good block's tail, ``runs/faults.rst``), so the
+gate-level runs of every signed-off netlist had not played it. Release
+1.3 was signed off again with it, from two runs of ``make signoff
+SIGNOFF_FLAGS=--record`` at that commit, in a fresh clone with ``build/`` a
+link to an empty folder:
+
+* The flows were built first in the clone at d50c182, whose flow, ECO and
+  constraint files are those of 2955ca7: ``make final netlist eco-tree
+  eco-vectors eco-revb a1-tree a1-vectors eco-a1`` in one lane and ``make
+  g1ghz compact`` in a second, from 12:56:35 UTC. Beside them ran the
+  function groups of five levels, bench runs of planted faults and of a
+  probe, and one CI run, so the stage times below are of a loaded machine.
+* The clone was then moved to 2955ca7 (``git pull``). The first run,
+  ``SIGNOFF_LEVELS="dce dce_eco dce_a1"``, ran 16:13:09 to 16:49:27 while
+  the compact derivative's flow went on; the second, ``SIGNOFF_LEVELS="dce_1ghz
+  dce_compact"``, ran 16:55:42 to 17:25:19 and signed off revision A a
+  second time, since a run always does. Every flow and ECO step of both
+  runs ended at once (``rc=0`` in under a second), because no stage's
+  inputs had changed; revisions B's and A1's vectors were written again
+  from the new scenarios (15 s and 7 s). Both exited 0.
+
+.. csv-table::
+   :header: "Lane", "Step", "Start (UTC)", "End", "Minutes"
+
+   1, "make final (revision A to GDS), at d50c182", 12:56:35, 14:43:04, 106.5
+   1, "make netlist, eco-tree, eco-vectors", 14:43:04, 14:43:32, 0.5
+   1, "make eco-revb (revision B)", 14:43:32, 16:01:36, 78.1
+   1, "make a1-tree, a1-vectors", 16:01:36, 16:01:43, 0.1
+   1, "make eco-a1 (revision A1)", 16:01:43, 16:12:53, 11.2
+   2, "make g1ghz (the grade to GDS), at d50c182", 12:56:35, 15:40:44, 164.2
+   2, "make compact (the derivative to GDS), at d50c182", 15:40:44, 16:55:35, 74.9
+   1, "signoff run signoff/dce.toml, at 2955ca7", 16:13:31, 16:24:07, 10.6
+   1, "own checks, revision A", 16:24:07, 16:24:55, 0.8
+   1, "signoff run signoff/dce_eco.toml", 16:24:55, 16:36:30, 11.6
+   1, "own checks, revision B", 16:36:30, 16:37:27, 1.0
+   1, "signoff run signoff/dce_a1.toml", 16:37:27, 16:48:39, 11.2
+   1, "own checks, revision A1", 16:48:39, 16:49:26, 0.8
+   1, "signoff run signoff/dce.toml (second run)", 16:55:42, 17:05:49, 10.1
+   1, "own checks, revision A (second run)", 17:05:49, 17:06:41, 0.9
+   2, "signoff run signoff/dce_1ghz.toml", 17:06:41, 17:16:27, 9.8
+   2, "own checks, the grade", 17:16:27, 17:17:06, 0.6
+   2, "signoff run signoff/dce_compact.toml", 17:17:06, 17:24:44, 7.6
+   2, "own checks, the compact derivative", 17:24:44, 17:25:18, 0.6
+
+Results, from the two runs' logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - gatesim
+     - Own checks
+   * - revision A
+     - SIGNOFF PASS, 27 checks (both runs)
+     - 24 of 24 items (12 runs on the synthesized and the final netlist)
+     - 3 of 3 (both runs)
+   * - revision B
+     - SIGNOFF PASS, 28 checks
+     - 24 of 24
+     - 3 of 3
+   * - revision A1
+     - SIGNOFF PASS, 28 checks
+     - 24 of 24
+     - 3 of 3
+   * - 1 GHz grade
+     - SIGNOFF PASS, 28 checks
+     - 24 of 24
+     - 3 of 3
+   * - compact derivative
+     - SIGNOFF PASS, 28 checks
+     - 24 of 24
+     - 3 of 3
+
+Not applicable in each, as in release-1.3c: lock (a clone), antenna,
+rebuilt, levels, faults, record, and for revision A also frozen. The
+rewritten ``runs/signoff.csv`` equals the committed file byte for byte, so
+every figure of release-1.3c repeats. The SHA-256 digests of the five DEFs
+(``build/flow/6_final.def``, ``build/eco/6_eco.def``,
+``build/eco_a1/6_a1.def``, ``build/g1ghz/6_final.def``,
+``build/compact/6_final.def``) equal release-1.3c's above, so its
+databases, hand-off views and clock windows stand for this run. The
+hand-off views were not built again.
 
 Planning from these times
 -------------------------

@@ -17,7 +17,10 @@ fresh clone of d7a621e on a new machine, signed off every level in 3 hours
 53 minutes, and its rewritten `runs/signoff.csv` equals the committed file,
 so every figure of the earlier run `release-1.3a` (four levels, af739ff)
 and of `compact-1` repeats (`runs/release-1.3.rst`). The figures below come
-from `release-1.3c` at d7a621e. The low-power revision `dce_lp` has its
+from `release-1.3c` at d7a621e. Run `release-1.3d` signed all five levels
+off again at 2955ca7, whose bench has the tail-reset case in `reset_edges`:
+SIGNOFF PASS and own checks 3 of 3 for each, with the same five DEFs by
+digest and `runs/signoff.csv` unchanged. The low-power revision `dce_lp` has its
 RTL, bench results, proofs and a trial through global route
 (`runs/lp.rst`), and is not yet routed in detail or signed off.
 
@@ -104,12 +107,11 @@ Closed:
 * release 1.3, from run `release-1.3c`: SIGNOFF PASS and own checks 3 of 3 for all five levels from an empty `build/` in one run of 3 h 53 min, `runs/signoff.csv` unchanged, the stage times and route memory of both lanes, the DEF digests, and every level's hand-off views with the comparisons against revision A's (`runs/release-1.3.rst`); the earlier run `release-1.3a` had shown the DEFs of revisions A, B, A1 and the grade equal to release 1.2's
 * the window between the two clock pins of each level, read on its signed-off database with its sign-off parasitics, each corner in a session of its own (`make clock-window`, `runs/clock-window.rst`): `cfg_clk` at most 19.0 ps after and 26.9 ps before `core_clk` in revision A, 10.6 ps and 19.6 ps over all five levels (integration notes, *Clocks*)
 * documents: the interface's reset, table-access and register-write statements, the far-literal bit counts, a discarded block's inserts and the integration notes' reset duties of the write buffer and the AXI4-Lite master, corrected or completed
-* the bench's case of a core reset in each cycle of a good block's tail (`reset_edges`, now 30,406 cycles), which catches the packer's `done_valid` without its reset and two more flags of the tail, planted by `make fault-negative` in CI; with it the function groups pass on revisions A, B and A1, the grade and the low-power revision with the coverage and mutant figures unchanged (run `faults-1`, `runs/faults.rst`)
+* the bench's case of a core reset in each cycle of a good block's tail (`reset_edges`, now 30,406 cycles), which catches the packer's `done_valid` without its reset and two more flags of the tail, planted by `make fault-negative` in CI; with it the sign-off of all five levels passes again (`release-1.3d` at 2955ca7, DEFs and `runs/signoff.csv` equal to release-1.3c's) and the function groups pass on revisions A, B and A1, the grade and the low-power revision with the coverage and mutant figures unchanged (run `faults-1`, `runs/faults.rst`)
 * the low-power revision's RTL (`lp/dce_lp.patch`): the locked bench gives 1,036 and 18 cycles, coverage 100% and 99.65%, mutants 27 of 30; the gated wrappers proved equal to revision A's (8 of 8) with every bad harness refuted; the wrapper assertion fails the bench on a bad tree; review L1 to L3 and the specification's power budget, duty table and gate sizing (`runs/lp.rst`)
 
 Open:
 
-* a sign-off run of the five delivered levels with the new `reset_edges` vectors: release 1.3's runs at d7a621e played the run before its tail-reset case, so the gate-level runs of the signed-off netlists have not yet played it
 * the low-power revision: `make lp` from the trial `lp-2` to GDS, `signoff run signoff/dce_lp.toml` against the 140 mW goal, its own checks (with the clock-pin slew), power beside revision A's, hand-off views with the LEF against revision A's, and the power with the workload's activity measured on its netlist
 * release 1.4 of all six levels, planned from release 1.3's stage times (one run of about 5 hours on a quiet machine, or two, `runs/release-1.3.rst`)
 * the low-power revision's window between the clock pins, read once it is signed off
