@@ -149,8 +149,8 @@ port-path check, the flow through placement with the floorplan and scan
 check, and `signoff run --early` on the placed database, and for the
 low-power revision its lock and design groups, the wrapper proofs with
 their bad harnesses and the wrapper assertion on a bad tree (`make lp-ci`,
-about 6 minutes). Before the compact derivative's and the low-power
-revision's steps were added it took about 16 minutes on this machine.
+about 6 minutes). The whole of it took 14 minutes on a quiet machine at
+365da12, from a fresh clone with an empty HOME.
 
 `make signoff` builds revision A and both ECOs and, in a second lane beside
 them, the grade's flow and then the compact derivative's, so that no more
