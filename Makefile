@@ -14,12 +14,11 @@ include eco/eco_a1.mk
 include grade/grade.mk
 include compact/compact.mk
 include lp/lp.mk
-include tests/faults/faults.mk
 include signoff/scripts/checks.mk
 
 RTL = rtl/dce_pkg.sv $(filter-out rtl/dce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: vectors model-check select-proof mutant-proof function early ci signoff picture clean
+.PHONY: vectors model-check select-proof mutant-proof function faults four-state-synth early ci signoff picture clean
 
 # Bench vectors from the model
 vectors:
@@ -42,11 +41,19 @@ mutant-proof:
 function:
 	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# Planted faults: the [[fault]] entries of revision A's configuration, each in a copy of the project
+faults:
+	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) --only faults --out build/signoff/faults
+
+# The own four-state run on the synthesised netlist, as one command for the fault output_tlast_reset
+four-state-synth: $(FLOW_BUILD)/1_synth.odb
+	$(MAKE) --no-print-directory four-state CHECK_NETLIST=$(FLOW_BUILD)/1_synth.v CHECK_BUILD=build/checks_synth
+
 # Constraints and taps on the placed database
 early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_JOBS) --early $(FLOW_BUILD)/3_place.odb
 
-CI_STEPS = model-check select-proof mutant-proof function fault-negative g1ghz-select-proof g1ghz-ci compact-ci lp-ci check-port-paths place \
+CI_STEPS = model-check select-proof mutant-proof function faults g1ghz-select-proof g1ghz-ci compact-ci lp-ci check-port-paths place \
   check-floorplan early
 
 # Each step stops make on a failure, so reaching the summary means all passed.

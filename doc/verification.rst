@@ -95,9 +95,13 @@ cfg_clk edge. STATUS is judged against the cycle that the read samples.
        sampled at the first low sample, one and two edges later, and in
        the last cycle of the sweep and the first after it.
    * - ``counters``
-     - 8,926
+     - 16,412
      - Events on both cfg_clk phases for all four counters, clears meeting
-       events, reads at event edges.
+       events, reads at event edges. A core reset against each counter's
+       event: c one edge before the count, at n+17 for a compressed and a
+       RAW block, and at a one-beat block's tlast beat and an over-length
+       block's 1,024th beat, with the counter read in the sweep and after
+       the next block of its kind.
    * - ``matches``
      - 11,750
      - DR2 chain of back-to-back blocks, 258-byte matches, matches to the
@@ -167,64 +171,101 @@ the tool's own prover can replace it.
 Planted faults
 --------------
 
-A fault that the drawn mutants miss and that the runs let through gets the
-case that catches it, and stays planted in ``make fault-negative`` (in CI).
-Each fault is a one-line patch of revision A's RTL in ``tests/faults``. The
-target copies the tree, applies the patch, and runs the design check and the
-one bench run that must catch it (``tests/faults/dce_fault.toml``; revision
-A's bench reads the vectors of the project's root, which the copy shares).
-It passes only when the design check passes and that run fails with the
-fault's line in its log, and it fails when the bench passes, cannot run, or
-fails without that line. The target was seen to fail both ways: with the
-fault played against ``workload`` (the bench passes) and with another line
-asked for.
+Each planted fault is a one-line patch of revision A's RTL in
+``tests/faults`` that removes the reset of one flag, and a ``[[fault]]``
+entry of ``signoff/dce.toml`` names the bench run or the command that must
+catch it. The sign-off command's ``faults`` check plants each patch in a
+copy of the project and passes only when that item passes without the fault
+and fails with it (``make faults``, in CI, and every full sign-off run of
+revision A). Edge n takes a good block's last beat, and edge c is the first
+edge that samples ``core_rst_n`` low.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 40 32
+   :widths: 28 42 30
 
    * - Fault
-     - Why the runs missed it, and the case added
-     - Caught
-   * - ``packer_done_valid_reset``: the reset of ``done_valid`` in
-       ``rtl/dce_packer.sv`` removed
-     - The flag is high for one cycle per good block, the cycle that ends
-       at edge n+15, where edge n took the block's last beat. Only a core
-       reset first sampled low at edge n+14 resets the logic at the end of
-       that cycle, and with the fault the flag then stays high through the
-       reset, so a packet with no block behind it starts after it. No run
-       had a core reset first sampled low at that edge. ``reset_edges``
-       now resets in each cycle of a good block's tail.
-     - ``reset_edges`` at cycle 23,566, the block reset 14 cycles after
-       its last beat: ``m_axis_tvalid`` against the vectors, and the
-       bench's own check that no packet rises without a good block due.
-   * - ``encode_eob_pending_reset``: the reset of ``eob_pending`` in
-       ``rtl/dce_encode.sv`` removed
-     - The same for the encoder's end-of-block flag, high in the cycle
-       that ends at edge n+12.
-     - ``reset_edges`` at cycle 20,068, reset 11 cycles after the last
-       beat, the same two checks.
-   * - ``buffer_pending_reset``: the reset of ``pending`` in
-       ``rtl/dce_buffer.sv`` removed
-     - The same for the buffer's decision flag, high in the cycle that
-       ends at edge n+16.
-     - ``reset_edges`` at cycle 24,734, reset 15 cycles after the last
-       beat, the same two checks.
+     - What the lost reset does
+     - Caught by
+   * - ``encode_eob_pending_reset``: the encoder's ``eob_pending``
+     - High in the cycle that ends at edge n+12. With c = n+11 it stays high
+       through the reset, and a packet with no block behind it starts after
+       the reset.
+     - ``reset_edges``, tail-reset case, from cycle 20,068:
+       ``m_axis_tvalid`` against the vectors, and the bench's own check
+       that no packet rises without a good block due
+   * - ``packer_done_valid_reset``: the packer's ``done_valid``
+     - The same, high in the cycle that ends at edge n+15, with c = n+14.
+     - ``reset_edges``, from cycle 23,566, the same two checks
+   * - ``buffer_pending_reset``: the buffer's ``pending``
+     - The same, high in the cycle that ends at edge n+16, with c = n+15.
+     - ``reset_edges``, from cycle 24,734, the same two checks
+   * - ``output_block_sent_reset``: the output stage's ``block_sent``
+     - Set at edge n+17 with the packet's first beat and counted in BLOCKS
+       at edge n+18. With c = n+17 the reset wins over the count, but the
+       flag stays high through the reset and is counted after it.
+     - ``counters``, case of a core reset against each counter's event,
+       from cycle 9,843: BLOCKS read in the sweep, ``s_axil_rdata``
+       against the vectors
+   * - ``output_raw_sent_reset``: the output stage's ``raw_sent``
+     - The same for RAW_BLOCKS, with a block that THRESHOLD 0 sends RAW.
+     - ``counters``, from cycle 12,147, RAW_BLOCKS read in the sweep
+   * - ``input_framing_error_reset``: the input stage's ``framing_error``
+     - Set at the edge that takes the tlast beat of a one-beat block and
+       counted in FRAMING_ERRORS at the next. With the beat taken at edge c
+       the flag stays high through the reset and is counted after it.
+     - ``counters``, from cycle 13,859, FRAMING_ERRORS read in the sweep
+   * - ``input_length_error_reset``: the input stage's ``length_error``
+     - The same for LENGTH_ERRORS, with a block's 1,024th beat, without
+       tlast, taken at edge c.
+     - ``counters``, from cycle 15,069, LENGTH_ERRORS read in the sweep
+   * - ``output_tlast_reset``: the output stage's ``m_axis_tlast``
+     - From an all-X start it stays unknown through the reset, until edge
+       r+2 loads it.
+     - the own four-state run on the synthesised netlist (``make
+       four-state-synth``): ``m_axis_tlast`` unknown in the cycles after
+       edges c+1 and r+1
 
-The first fault is the one the case was written for. The other two came
-from a probe that removed, one at a time in a scratch copy, the reset of
-each one-bit flag that ``rtl/dce_encode.sv``, ``rtl/dce_packer.sv``,
-``rtl/dce_buffer.sv`` and ``rtl/dce_output.sv`` reset to 0, and ran all
-twelve runs. All twelve runs at d50c182, before the case, pass with each of
-the three faults. The probe's other results:
+A flag without its reset holds, through reset edges c+1 to r+1, the value
+that edge c gave it, and from edge r+2 it follows its input again. For six
+more flags of the encoder and the packer no output can show that, for these
+reasons, read from the RTL. With each one's reset removed in a scratch copy,
+all twelve runs and the four-state run pass.
 
-* caught before the case, by ``resets``: ``active`` in the buffer and
-  ``m_axis_tvalid`` in the output stage;
-* not caught by any run, and open: ``p1_valid`` and ``comp_we`` in the
-  packer, ``read_pending``, ``e0_valid``, ``enc_valid`` and ``enc_eob`` in
-  the encoder, and ``m_axis_tlast``, ``block_sent`` and ``raw_sent`` in the
-  output stage. Whether any output can show them has not been worked out.
-  None of them is in the sign-off command's current draw.
+* packer ``p1_valid``: it can give, at edge r+2, one write of the compressed
+  memory and a change of the open word, but no end of block, since
+  ``p1_eob`` is then loaded from the reset ``enc_eob``. The next block
+  starts no earlier than edge r+130, from an empty open word, and it writes
+  every word that its packet reads.
+* packer ``comp_we``: it writes the compressed memory at edges c+2 to r+2,
+  and the same holds: no packet reads a word that its own block has not
+  written after the reset.
+* encoder ``read_pending``: it reloads the table answer from the table
+  memories at edges c+2 to r+2. No table access is granted while the core
+  is in reset or sweeping, and no token is sent, so the memories' outputs
+  do not change and the answer keeps the value that the true design loads
+  at edge c+1.
+* encoder ``e0_valid``: it sets ``enc_valid`` for one cycle after the reset,
+  with no literal, match, header, end of block or last beat in the stage,
+  so the packer adds no bits, writes no word and ends no block.
+* encoder ``enc_valid``: it loads the packer's first stage at edge r+2 with
+  what the encoder held at the reset, which can change the bit count and
+  the open word and give one write of the compressed memory, but no end of
+  block (``enc_eob`` is reset). The next block's first beat restarts the
+  bit count and the open word, and the block writes every word that its
+  packet reads.
+* encoder ``enc_eob``: it loads ``p1_eob`` with 1 at edges c+2 to r+2, while
+  ``p1_valid`` is 0, and every use of ``p1_eob`` that reaches a memory or
+  the buffer is gated by ``p1_valid``.
+
+``m_axis_tlast`` differs only in cycles c+2 to r+2, while ``m_axis_tvalid``
+is low, and the bench compares it only with ``m_axis_tvalid`` high, so no
+bench run can show it; the four-state run does. Of the other one-bit flags
+that the encoder, packer, buffer and output stage reset to 0, the buffer's
+``active`` and the output stage's ``m_axis_tvalid`` fail ``resets`` without
+their reset. The input stage's other flags and those of the other units
+have not been tried this way. None of these faults is in the sign-off
+command's draw of mutants.
 
 Revision A1
 -----------
@@ -247,7 +288,7 @@ takes its vectors from ``DCE_VECTORS`` as revision B's does, so a copy of the
 tree replays its own.
 
 The bench allows twelve runs, and all twelve are taken, so the cases are
-added to the end of ``counters`` (now 18,240 cycles). Every case checks the
+added to the end of ``counters`` (now 25,724 cycles). Every case checks the
 model's answers while the vectors are written, so a case whose event misses
 its edge stops the generator. Each event comes from a one-beat block with
 tlast (a framing error) or from 1,024 beats without tlast (a length error).

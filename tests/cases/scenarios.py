@@ -1557,6 +1557,67 @@ def run_counters(h):
     yield from h.settle()
     yield from h.read_counters()
 
+    # Core reset against each counter's event
+    # Edge c first samples core_rst_n low, and the reset acts at edges c+1 and c+2, where it wins
+    # over an event (interface, Resets and Counters). BLOCKS and RAW_BLOCKS count at edge n+18,
+    # where edge n took the block's last beat, and the error counters at the edge after the one
+    # that took the offending beat. Each case puts c one edge before its count, at n+17 or at
+    # that beat, so the counter reads 0 in the sweep and 1 after the next block of its kind.
+    # The flag that carries the event is set at edge c; one that kept it through the reset would
+    # be counted after it.
+    def counted_after_reset(offending, addr):
+        yield 24
+        h.read(addr)
+        yield from h.drain_master()
+        yield from h.settle()
+        offending()
+        yield from h.settle()
+        yield from h.read_counters()
+
+    def check_edge(what, cycle, expected):
+        if cycle != expected:
+            raise RuntimeError("run %s: %s in cycle %s, not %d" % (h.name, what, cycle, expected))
+
+    # BLOCKS with a compressed block, RAW_BLOCKS with a block that THRESHOLD 0 sends RAW: the
+    # packet's first beat is presented in cycle c+1 and sent, and the packet is cut there.
+    for threshold, addr in ((4096, BLOCKS), (0, RAW_BLOCKS)):
+        yield from h.set_register(THRESHOLD, threshold)
+        sent = h.send(sparse())
+        yield lambda: sent.done
+        yield sent.last_cycle + LATENCY_CYCLES - 1 - h.cycle
+        h.reset_core(2)
+        c = h.cycle
+        yield 4
+        check_edge("the first output beat", h.starts[-1]["first_cycle"] if h.starts else None, c + 1)
+        yield from counted_after_reset(lambda: h.send(sparse()), addr)
+
+    # FRAMING_ERRORS with a one-beat block whose only beat carries tlast, taken at edge c
+    yield from h.set_register(THRESHOLD, 4096)
+    h.reset_core(2)
+    c = h.cycle
+    sent = h.send(sparse(), beats=1)
+    yield 4
+    check_edge("the one-beat block", sent.first_cycle, c)
+    yield from counted_after_reset(lambda: h.send(sparse(), beats=1), FRAMING_ERRORS)
+
+    # LENGTH_ERRORS with a block's 1,024th beat, without tlast as the 1,023 before it, taken at
+    # edge c; the block is dropped with the reset.
+    block = sparse()
+    sent = h.send(block, beats=1023, last=False)
+    yield lambda: sent.done
+    h.reset_core(2)
+    c = h.cycle
+    sent = h.send(block, beats=1, first=1023, last=False)
+    yield 4
+    check_edge("the 1,024th beat", sent.first_cycle, c)
+
+    def overlong():
+        h.send(block, beats=1024, last=False)
+        h.send(block, beats=1, first=1024)
+
+    yield from counted_after_reset(overlong, LENGTH_ERRORS)
+    yield from h.set_register(THRESHOLD, 0)
+
     # core reset clears counters
     h.reset_core(1)
     yield 140

@@ -67,11 +67,13 @@ Revision A has no path from an input port to an output port
 (`make check-port-paths`, in CI). Its coverage is 100% of lines and 99.65%
 of branches against a bar of 90%, and 29 of 30 mutants and 20 of 20
 control mutants are caught. The survivor (`xb_ask` reset) is proved
-equivalent by `make mutant-proof`. Three faults outside the draw, each a
-flag of a good block's tail without its reset, are planted by `make
-fault-negative` (in CI) and fail the bench's `reset_edges` run, which
-resets the core in each cycle of a block's tail (`doc/verification.rst`,
-*Planted faults*). The grade's RTL gives the same figures,
+equivalent by `make mutant-proof`. Eight faults outside the draw, each a
+flag without its reset, are planted by the sign-off command's `faults`
+check (`make faults`, in CI): three flags of a good block's tail fail the
+bench's `reset_edges` run, four that carry a counter's event fail
+`counters`, and `m_axis_tlast` fails the four-state run on the synthesised
+netlist. For six more flags the verification notes (*Planted faults*) give
+the reason that no output can show them. The grade's RTL gives the same figures,
 and `make g1ghz-mutant-proof` proves its survivor. The own checks (scan
 shift through all 16 chains, four-state run, utilization, SLVT share) pass
 3 of 3 on every level.
@@ -107,7 +109,7 @@ Closed:
 * release 1.3, from run `release-1.3c`: SIGNOFF PASS and own checks 3 of 3 for all five levels from an empty `build/` in one run of 3 h 53 min, `runs/signoff.csv` unchanged, the stage times and route memory of both lanes, the DEF digests, and every level's hand-off views with the comparisons against revision A's (`runs/release-1.3.rst`); the earlier run `release-1.3a` had shown the DEFs of revisions A, B, A1 and the grade equal to release 1.2's
 * the window between the two clock pins of each level, read on its signed-off database with its sign-off parasitics, each corner in a session of its own (`make clock-window`, `runs/clock-window.rst`): `cfg_clk` at most 19.0 ps after and 26.9 ps before `core_clk` in revision A, 10.6 ps and 19.6 ps over all five levels (integration notes, *Clocks*)
 * documents: the interface's reset, table-access and register-write statements, the far-literal bit counts, a discarded block's inserts and the integration notes' reset duties of the write buffer and the AXI4-Lite master, corrected or completed
-* the bench's case of a core reset in each cycle of a good block's tail (`reset_edges`, now 30,406 cycles), which catches the packer's `done_valid` without its reset and two more flags of the tail, planted by `make fault-negative` in CI; with it the sign-off of all five levels passes again (`release-1.3d` at 2955ca7, DEFs and `runs/signoff.csv` equal to release-1.3c's) and the function groups pass on revisions A, B and A1, the grade and the low-power revision with the coverage and mutant figures unchanged (run `faults-1`, `runs/faults.rst`)
+* flags without their reset: eight planted faults, each failing a bench run or the four-state run, as `[[fault]]` entries of revision A's sign-off configuration, and for six more the reason no output can show them; the function groups pass on revisions A, B and A1, the grade and the low-power revision with the coverage and mutant figures unchanged (runs `faults-1` and `faults-2`, `runs/faults.rst`)
 * the low-power revision's RTL (`lp/dce_lp.patch`): the locked bench gives 1,036 and 18 cycles, coverage 100% and 99.65%, mutants 27 of 30; the gated wrappers proved equal to revision A's (8 of 8) with every bad harness refuted; the wrapper assertion fails the bench on a bad tree; review L1 to L3 and the specification's power budget, duty table and gate sizing (`runs/lp.rst`)
 
 Open:
@@ -120,7 +122,7 @@ No check of a built level is open, and `signoff/pending` has no row.
 
 Noticed and left alone:
 
-* A probe that removed the reset of each one-bit flag of the encoder, packer, buffer and output stage, one at a time, found nine that pass every bench run: `p1_valid` and `comp_we` in the packer, `read_pending`, `e0_valid`, `enc_valid` and `enc_eob` in the encoder, and `m_axis_tlast`, `block_sent` and `raw_sent` in the output stage. Whether an output can show them has not been worked out (`doc/verification.rst`, *Planted faults*).
+* Lost resets were tried on every one-bit flag that the encoder, packer, buffer and output stage reset to 0, and on the input stage's two event flags. The input stage's other flags and those of the other units were not tried.
 * `net3920`, the reset net that revision A1 reroutes across the die, reaches 314 ps against the 0.32 ns slew limit in the flow's extraction and passes sign-off. Routing A1's nets on M2 to M4 alone would have kept four more masks and was not tried.
 * Revision B's post-route repair routes a handful of nets with whole-design router passes of about 7 minutes each.
 * 6 of about 15,170 rtl compare points (slot age matrix bits) rest on 20,000 random cycles, not a proof, and 6 of 15,190 in the grade.
@@ -142,8 +144,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's self-check, the select proof, the `xb_ask` mutant
-proof, the sign-off groups that need only the sources (revision A's, the
-planted faults against revision A's bench, the grade's with
+proof, the sign-off groups that need only the sources (revision A's, its
+planted faults with `signoff run --only faults`, the grade's with
 its select proof, and the compact derivative's lock and design), the
 port-path check, the flow through placement with the floorplan and scan
 check, and `signoff run --early` on the placed database, and for the
@@ -166,7 +168,7 @@ and of every tool process, with its peak memory, to
 
 | Level | Targets |
 |---|---|
-| revision A | `make vectors`, `fault-negative`, `synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `final`, `check-port-paths`, `mutant-proof`, `own-checks`, `picture` |
+| revision A | `make vectors`, `faults`, `four-state-synth`, `synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `final`, `check-port-paths`, `mutant-proof`, `own-checks`, `picture` |
 | revision B | `make eco-tree` (patched copy), `eco-revb` (ECO on the routed database) |
 | revision A1 | `make a1-tree`, `a1-function`, `eco-a1` (with the touched-net report and mask list), `gds-xor-self-test` |
 | 1 GHz grade | `make g1ghz-tree`, `g1ghz`, `g1ghz-global-route`, `g1ghz-baseline`, `g1ghz-classes CLASSES_DB=...`, `g1ghz-function`, `g1ghz-select-proof`, `g1ghz-mutant-proof`, `own-checks-1ghz`, `g1ghz-power`, `pin-table` |
@@ -199,7 +201,7 @@ The project needs, as installed on the `chip` machine image:
 | `tb/` | testbench, plain select, formal harness, macro models |
 | `model/` | cycle-accurate model, DEFLATE codes and decoder, vector writer |
 | `tests/cases/` | bench scenarios and the vectors generated from them |
-| `tests/faults/` | planted faults of revision A's RTL that the bench must catch (`make fault-negative`) |
+| `tests/faults/` | planted faults of revision A's RTL, the patches of the `[[fault]]` entries in `signoff/dce.toml` (`make faults`) |
 | `constraints/` | SDC by mode |
 | `flow/` | synthesis settings and the flow's Tcl and Python |
 | `eco/` | patches of revisions B and A1, the ECO logic and make rules |
