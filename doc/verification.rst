@@ -232,19 +232,19 @@ more flags of the encoder and the packer no output can show that, for these
 reasons, read from the RTL. With each one's reset removed in a scratch copy,
 all twelve runs and the four-state run pass.
 
-* packer ``p1_valid``: it can give, at edge r+2, one write of the compressed
-  memory and a change of the open word, but no end of block, since
-  ``p1_eob`` is then loaded from the reset ``enc_eob``. The next block
-  starts no earlier than edge r+130, from an empty open word, and it writes
-  every word that its packet reads.
+* packer ``p1_valid``: it changes the open word at edges c+2 to r+2, and it
+  can set ``comp_we`` at edge r+2 for one write of the compressed memory,
+  but it ends no block, since ``p1_eob`` is then loaded from the reset
+  ``enc_eob``. The next block starts no earlier than edge r+130, from an
+  empty open word, and it writes every word that its packet reads.
 * packer ``comp_we``: it writes the compressed memory at edges c+2 to r+2,
   and the same holds: no packet reads a word that its own block has not
   written after the reset.
 * encoder ``read_pending``: it reloads the table answer from the table
   memories at edges c+2 to r+2. No table access is granted while the core
-  is in reset or sweeping, and no token is sent, so the memories' outputs
-  do not change and the answer keeps the value that the true design loads
-  at edge c+1.
+  is in reset or sweeping, and no token is sent, so the memories, whose
+  models keep their output without an access, give the value that the true
+  design loads at edge c+1.
 * encoder ``e0_valid``: it sets ``enc_valid`` for one cycle after the reset,
   with no literal, match, header, end of block or last beat in the stage,
   so the packer adds no bits, writes no word and ends no block.
@@ -255,8 +255,9 @@ all twelve runs and the four-state run pass.
   bit count and the open word, and the block writes every word that its
   packet reads.
 * encoder ``enc_eob``: it loads ``p1_eob`` with 1 at edges c+2 to r+2, while
-  ``p1_valid`` is 0, and every use of ``p1_eob`` that reaches a memory or
-  the buffer is gated by ``p1_valid``.
+  ``p1_valid`` is 0. Every use of ``p1_eob`` is gated by ``p1_valid``,
+  except the address and data of a compressed-memory write, which
+  ``comp_we``, then 0, gates.
 
 ``m_axis_tlast`` differs only in cycles c+2 to r+2, while ``m_axis_tvalid``
 is low, and the bench compares it only with ``m_axis_tvalid`` high, so no
