@@ -573,6 +573,44 @@ every figure of release-1.3c repeats. The SHA-256 digests of the five DEFs
 databases, hand-off views and clock windows stand for this run. The
 hand-off views were not built again.
 
+Run release-1.3e
+----------------
+
+Commit 9f93a58 adds a case to the bench's ``counters`` run (a core reset
+against each counter's event) and puts the planted faults into revision
+A's sign-off configuration as ``[[fault]]`` entries (``runs/faults.rst``,
+run ``faults-2``). Release 1.3 was signed off again at 098867c, which
+differs from 9f93a58 only in documents, with one ``make signoff
+SIGNOFF_FLAGS=--record`` of all five levels in release-1.3d's clone, moved
+there by ``git pull``, on a machine without other work. No stage's inputs
+had changed, so every flow and ECO step ended at once; revisions B's and
+A1's vectors were written again from the new scenarios (15 s and 7 s).
+
+.. csv-table::
+   :header: "Lane", "Step", "Start (UTC)", "End", "Minutes"
+
+   "1 and 2", "flows and ECOs of all five levels, vectors of B and A1", 19:22:29, 19:22:51, 0.4
+   1, "signoff run signoff/dce.toml", 19:22:51, 19:34:17, 11.4
+   1, "own checks, revision A", 19:34:17, 19:34:52, 0.6
+   1, "signoff run signoff/dce_eco.toml", 19:34:52, 19:44:12, 9.3
+   1, "own checks, revision B", 19:44:12, 19:44:48, 0.6
+   1, "signoff run signoff/dce_a1.toml", 19:44:48, 19:53:47, 9.0
+   1, "own checks, revision A1", 19:53:47, 19:54:23, 0.6
+   2, "signoff run signoff/dce_1ghz.toml", 19:54:23, 20:03:38, 9.3
+   2, "own checks, the grade", 20:03:38, 20:04:14, 0.6
+   2, "signoff run signoff/dce_compact.toml", 20:04:14, 20:11:47, 7.6
+   2, "own checks, the compact derivative", 20:11:47, 20:12:22, 0.6
+
+The run took 50 minutes and exited 0. Every level gave SIGNOFF PASS with 28
+checks, gatesim 24 of 24 items and own checks 3 of 3. Revision A's count
+rose from 27 to 28 because its ``faults`` check now has entries: 8 of 8
+faults caught, in 147 s. Not applicable: lock (a clone), antenna, rebuilt,
+levels and record in each, frozen for revision A, and faults for the other
+four, which list none. The rewritten ``runs/signoff.csv`` equals the
+committed file byte for byte, and the SHA-256 digests of the five DEFs
+equal release-1.3c's above, so its databases, hand-off views and clock
+windows stand for this run. The hand-off views were not built again.
+
 Planning from these times
 -------------------------
 

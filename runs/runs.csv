@@ -34,3 +34,4 @@ clock-window-1,2026-12-27,d7a621e,"window between the clock pins on release-1.3c
 faults-1,2026-12-27,b2f33a2,"bench: core reset in each cycle of a good block's tail (reset_edges), function groups of A / B / A1 / grade / low-power revision with the new vectors (coverage and mutants unchanged) and make fault-negative (3 of 3 planted faults caught); lost-reset probe of 13 tail and output flags",6,,,,,,,,,faults.rst
 release-1.3d,2026-12-27,2955ca7,"release 1.3 signed off again with the bench's tail-reset case: flows built in a fresh clone at d50c182 (same flow inputs), then make signoff at 2955ca7 for dce dce_eco dce_a1 and for dce_1ghz dce_compact: SIGNOFF PASS and own checks 3 of 3 each, DEFs equal to release-1.3c's by digest, signoff.csv unchanged (figures of revision A)",6,39424,5230,49.7,13.5,0.0,5.1,0,0,release-1.3.rst
 faults-2,2026-12-27,9f93a58,"bench: core reset against each counter's event (counters, 16,412 cycles); planted faults as [[fault]] entries of signoff/dce.toml, make faults 8 of 8 caught (3 reset_edges, 4 counters, m_axis_tlast by the four-state run on the synthesised netlist); function groups of A / B / A1 / grade / low-power revision unchanged; six more lost resets pass the bench and four-state, reasons in the verification notes",6,,,,,,,,,faults.rst
+release-1.3e,2026-12-27,098867c,"release 1.3 signed off again with the counters case and revision A's [[fault]] entries: one make signoff of all five levels in release-1.3d's clone, flows unchanged, 50 min: SIGNOFF PASS (28 checks each, A's faults 8 of 8) and own checks 3 of 3, DEFs equal to release-1.3c's by digest, signoff.csv unchanged (figures of revision A)",6,39424,5230,49.7,13.5,0.0,5.1,0,0,release-1.3.rst

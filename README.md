@@ -17,10 +17,12 @@ fresh clone of d7a621e on a new machine, signed off every level in 3 hours
 53 minutes, and its rewritten `runs/signoff.csv` equals the committed file,
 so every figure of the earlier run `release-1.3a` (four levels, af739ff)
 and of `compact-1` repeats (`runs/release-1.3.rst`). The figures below come
-from `release-1.3c` at d7a621e. Run `release-1.3d` signed all five levels
-off again at 2955ca7, whose bench has the tail-reset case in `reset_edges`:
-SIGNOFF PASS and own checks 3 of 3 for each, with the same five DEFs by
-digest and `runs/signoff.csv` unchanged. The low-power revision `dce_lp` has its
+from `release-1.3c` at d7a621e. Run `release-1.3e` signed all five levels
+off again at 098867c, with the bench's cases of a core reset in a block's
+tail and against each counter's event and with revision A's planted
+faults: SIGNOFF PASS and own checks 3 of 3 for each (revision A now 28
+checks, with its `faults` check), the same five DEFs by digest and
+`runs/signoff.csv` unchanged. The low-power revision `dce_lp` has its
 RTL, bench results, proofs and a trial through global route
 (`runs/lp.rst`), and is not yet routed in detail or signed off.
 
@@ -151,8 +153,8 @@ port-path check, the flow through placement with the floorplan and scan
 check, and `signoff run --early` on the placed database, and for the
 low-power revision its lock and design groups, the wrapper proofs with
 their bad harnesses and the wrapper assertion on a bad tree (`make lp-ci`,
-about 6 minutes). The whole of it took 14 minutes on a quiet machine at
-365da12, from a fresh clone with an empty HOME.
+about 6 minutes). The whole of it took 16 minutes on a quiet machine at
+9f93a58, from a fresh clone with an empty HOME.
 
 `make signoff` builds revision A and both ECOs and, in a second lane beside
 them, the grade's flow and then the compact derivative's, so that no more
