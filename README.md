@@ -125,6 +125,8 @@ No check of a built level is open, and `signoff/pending` has no row.
 Noticed and left alone:
 
 * Lost resets were tried on every one-bit flag that the encoder, packer, buffer and output stage reset to 0, and on the input stage's two event flags. The input stage's other flags and those of the other units were not tried.
+* The patched copies of revisions B and A1 are made with `patch`'s default fuzz, so a change of revision A's files next to a hunk can move that hunk without an error. It happened once to revision A1's scenarios, and the vector writer stopped on it (run `faults-2`, `runs/faults.rst`).
+* The reason that no output shows a lost reset of `read_pending` rests on the macro models keeping their output without an access; the six reasons are read from the RTL, not proved.
 * `net3920`, the reset net that revision A1 reroutes across the die, reaches 314 ps against the 0.32 ns slew limit in the flow's extraction and passes sign-off. Routing A1's nets on M2 to M4 alone would have kept four more masks and was not tried.
 * Revision B's post-route repair routes a handful of nets with whole-design router passes of about 7 minutes each.
 * 6 of about 15,170 rtl compare points (slot age matrix bits) rest on 20,000 random cycles, not a proof, and 6 of 15,190 in the grade.
